@@ -1,0 +1,779 @@
+..
+   ===========================================================================
+   specification.rst
+   Block specification of the multicast replication slice
+   ===========================================================================
+
+=========================
+Bulwark-FE Specification
+=========================
+
+1 Design
+========
+
+Bulwark-FE is the multicast replication slice of the Clos fabric element. The
+central crossbar hands it every multicast cell that has a destination
+reachable through its eight fabric links. The slice looks up the cell's
+64-bit destination bitmap by its group, splits the bitmap over the links by
+reachability, stores the cell once in a shared buffer and sends one copy to
+every link that has destinations to serve. Each copy carries only its own
+link's destinations and a CRC-32 computed for that copy.
+
+The slice is hardened in ASAP7 as two levels. The top level ``bulwark_fe``
+contains the intake, group lookup, split, cell buffer, descriptor queues,
+register port and the clock trunk. The partition ``port_group`` is one hard
+macro placed four times (``u_port_group0`` to ``u_port_group3``), and each
+instance serves two links. Names in this document are the names used in the
+RTL, the constraints and the sign-off configuration.
+
+The main figures of the slice are listed in the following table.
+
+==============================  ==============================================
+Figure                          Value
+==============================  ==============================================
+Core clock                      1.00 GHz
+Intake                          one 128-byte cell per four core cycles
+                                (256 Gb/s) on a 256-bit port
+Links                           8, each 128 bits at 781.25 MHz (100 Gb/s)
+Groups                          1,024, each a 64-bit destination bitmap
+Cell buffer                     256 cells
+Intake to first descriptor      9 core cycles or fewer
+Placed cells                    about 117,000 (planned), in four partitions
+                                and the top
+SRAM macros                     24
+==============================  ==============================================
+
+The ports, the cell format, the protocols at every port and the register map
+are specified in the Bulwark-FE Interface.
+
+2 Clocks, modes and resets
+==========================
+
+2.1 Clocks
+----------
+
+The slice has six clocks, listed in the following table. Every pair of clocks
+is asynchronous.
+
+==============  =========  ==========  ============  =========================
+Clock           Level      Frequency   Uncertainty   Domain
+                                       setup/hold
+==============  =========  ==========  ============  =========================
+core_clk        both       1000 MHz    30 / 10 ps    top logic, partition
+                                                     core side
+pg_clk0..3      top        781.25 MHz  30 / 10 ps    link side of partition N
+pg_clk          partition  781.25 MHz  30 / 10 ps    link side
+mgmt_clk        top        100 MHz     250 / 10 ps   register port
+==============  =========  ==========  ============  =========================
+
+core_clk comes from the fabric PLL, which sits in the notch of the outline.
+Each pg_clkN comes from the PCS of port group N and is passed unchanged to
+the pg_clk pin of ``u_port_groupN``.
+
+2.2 Modes
+---------
+
+Two modes are timed at both levels, as the following table shows.
+
+=======  ==========  =====================================================
+Mode     scan_en     Clocks and controls
+=======  ==========  =====================================================
+func     0           clocks as in section 2.1
+shift    1           every clock pin at 100 MHz, every clock gate held
+                     open through its test enable, every reset inactive
+=======  ==========  =====================================================
+
+2.3 Resets
+----------
+
+Each clock domain has one active-low asynchronous reset pin: ``core_rst_n``,
+``pg_rst_n0`` to ``pg_rst_n3`` (``pg_rst_n`` in the partition) and
+``mgmt_rst_n``. Each level synchronizes every reset it receives in a
+``reset_synchronizer``, which asserts asynchronously and releases on the
+second clock edge after the pin rises. All other flops take a synchronous
+reset from a synchronizer output, so that they map to scan flops. A domain's
+reset ends at that release, and from then on every port behind it accepts
+transfers as soon as its ready output or credits allow.
+
+Any reset can be asserted while the other domains run. Ready signals and
+credit counts at every interface reset to zero, so a difference of a cycle in
+release between the levels loses or duplicates nothing. Where running logic
+uses another domain's reset, that reset is synchronized on assertion as well
+as on release (``sync_bit``), and every consumer in the domain takes the same
+registered signal. The port behaviour during and after the reset of each
+domain alone is specified in the Bulwark-FE Interface, section 10.
+
+2.4 Clock-domain crossings
+--------------------------
+
+Every signal that crosses between domains does so through one of the
+structures in the following table.
+
+==============================  ===========  =================================
+Signal                          Direction    Structure
+==============================  ===========  =================================
+Crossing FIFO data              core to pg   flop storage written on core_clk,
+                                             read only after its write pointer
+                                             is synchronized
+FIFO write and read pointers    both         cyclic Gray code through
+                                             ``sync_bit``, two flops per bit
+Link path reset                 both         ``sync_bit`` on the other
+                                             domain's synchronized reset
+Register request and done       mgmt and     ``sync_bit`` on a level, four-
+                                core         phase handshake
+Register address, write and     mgmt and     held stable by the handshake
+read data                       core         while sampled
+Reset pins                      into each    ``reset_synchronizer``
+                                domain
+==============================  ===========  =================================
+
+The FIFO pointers count modulo twice ``FIFO_DEPTH`` in a cyclic Gray code,
+which exists for every even modulus. Every crossing path is bounded in the
+constraints by a maximum delay of one period of the faster clock, so that the
+pointer bits arrive together.
+
+3 Top-level units and pipeline
+==============================
+
+3.1 Units
+---------
+
+The top level contains the units in the following table. The cell format and
+the field positions they use are given in the Bulwark-FE Interface, section
+2.
+
+=================  ===========================================================
+Unit               Function
+=================  ===========================================================
+Intake             crossbar port register, beat counter, protocol check,
+                   credit return and an 8-entry pending queue of group,
+                   cell pointer and state
+Lookup             four 256x64 group tables, bank = group[9:8], read once
+                   per cell, register accesses in cycles without a lookup
+Split              8x64 reachability matrix in flops, choice of one link per
+                   destination, sub-bitmaps and copy count
+Allocator          free bitmap of 256 cells in four columns, reservation
+                   count, one pointer per cell
+Copy counts        4 bits per cell, set after split, decremented as copies
+                   are fetched or discarded, cell freed at zero
+Buffer write       beat k of a cell into bank k
+Descriptor queues  one 256x128 SRAM per partition holding two circular
+                   queues of 128 entries (address bit 7 = local link)
+Descriptor pumps   read the queue heads and push descriptors to the
+                   partition, two credits per link
+Read hub           four beat buses, one per bank, into a 4x4 rotator, and
+                   four 256-bit read paths to the partitions
+Register port      mgmt_clk handshake, crossing to core_clk, group table
+                   access, readback, counters, control and status
+=================  ===========================================================
+
+3.2 Pipeline
+------------
+
+Cycle numbers count core_clk edges from the edge that captures beat 0 in the
+crossbar port register (E0). Without contention a cell passes the stages in
+the following table.
+
+======  ======================================================================
+Edge    Event
+======  ======================================================================
+E0      beat 0 captured in the port register, pending-queue entry taken
+E1      group table read, bank group[9:8], address bits group[7:0]
+E2      destination bitmap registered
+E3      split registered, cell pointer allocated
+E4      copy count set, beat 0 written to bank 0
+E5      first descriptor written, beat 1 written to bank 1
+E6      second descriptor of the same partition written, beat 2 to bank 2
+E7      beat 3 written to bank 3
+======  ======================================================================
+
+The beats are delayed so that beat k is always written at E(4+k), whatever
+the state of the split stage. When a descriptor queue that the split needs is
+full, the split stalls and later cells wait in the pending queue with their
+beats already in the buffer. They are looked up and split in arrival order
+once the queue has room, and their copy count and descriptors follow the
+split by the same number of cycles as above. Up to four descriptors of
+different partitions are written at E5, because each partition has its own
+descriptor SRAM. The two descriptors of one partition take E5 and E6.
+
+3.3 Crossbar credits and allocation
+-----------------------------------
+
+A crossbar credit stands for a free pending-queue entry and a reserved free
+buffer cell. The slice holds a count R of reservations, which are credits
+given but not yet allocated. A credit is returned only when a pending-queue
+entry is free and, for every buffer column c, the free cells outside c are at
+least R + 1. The allocator then always finds a free cell outside the column
+read in the window that starts at E4 (section 5), and no read window is ever
+cancelled for a write.
+
+The rule holds after every allocation, because a cell taken from column x
+lowers R and the free cells outside every column other than x by one each.
+This costs capacity only near a full buffer, where the slice may stop
+returning credits with up to 64 free cells left, all in one column. A cell
+whose bitmap has no reachable destination is freed at once and counted in
+CELLS_DROPPED.
+
+3.4 Split
+---------
+
+Each destination of a cell goes to exactly one link that reaches it. Of the
+links whose reachability row has the destination's bit set and whose
+descriptor queue is not full, the split takes the one with the least occupied
+queue, measured in four levels by bits 6:5 of the queue count. A tie goes to
+the first such link in the order starting at the start link, which advances
+by one for every cell split. The choice depends only on the set of reachable
+links, so destinations with the same reachable links share one copy, and the
+load on each link follows its drain rate. When some destination has reachable
+links but all their queues are full, the split stalls.
+
+A reachability update is applied to cells split at least two cycles after it
+is captured in the input register.
+
+3.5 Copy counts and descriptor queues
+-------------------------------------
+
+The copy count of a cell is set to its number of copies (1 to 8) one cycle
+after the split. It is decremented at the end of each read window that
+fetches or discards one of its copies, and the cell's free bit is set when it
+reaches zero. Window ends of different partitions fall in different slots, so
+at most one decrement and one set happen in a cycle, and never on the same
+cell.
+
+A descriptor holds the cell pointer (bits 7:0), the link's sub-bitmap (bits
+71:8) and an even parity bit over both (bit 127), which an RTL assertion
+checks on every read. Descriptor writes have priority over pump reads on the
+same SRAM, and a pump read that loses waits for the next cycle. A written
+entry is visible to the pump from the cycle after its write. Each pump pushes
+a descriptor to its partition only while it holds one of that link's two
+descriptor credits.
+
+4 Partition units
+=================
+
+4.1 Core side
+-------------
+
+Each ``port_group`` serves links 2p and 2p+1 as its local links 0 and 1. The
+core side contains the descriptor prefetch (two entries per link), the link
+scheduler, the fetch port to the top, the header rewrite and the write side
+of two crossing FIFOs.
+
+The scheduler requests a fetch for a link when the link's prefetch holds a
+descriptor and its FIFO has room for four beats, counting beats in flight
+against the synchronized read pointer. When both links can go, the window
+goes to the link whose FIFO holds fewer beats. A fetch with the discard flag
+reads nothing and only decrements the copy count. The core side discards a
+link's descriptors in this way while that link's path is in reset. The header
+rewrite replaces bytes 0 to 7 of beat 0 with the descriptor's sub-bitmap
+before the beat is written into the FIFO.
+
+4.2 Crossing FIFO
+-----------------
+
+Each crossing FIFO holds ``FIFO_DEPTH`` entries of a 256-bit beat and a start
+flag. The depth is the sizing parameter of the partition, accepted from 6 to
+12. It is set to the smallest value at which the workload run sustains 100
+Gb/s on every link (section 9.2), and is 12 until then.
+
+4.3 Link side
+-------------
+
+The pg_clk side contains the FIFO read side, the gearbox that turns each beat
+into two 128-bit words (low half first), the CRC-32 generator, the output
+registers and the credit counter of each link. The CRC is computed over words
+0 to 7 with bytes 124 to 127 excluded and is inserted into word 7. A cell
+starts on a link only when its first beat is in the FIFO and the link holds a
+credit. Later beats arrive one per core cycle, faster than the link drains
+them, so a cell in progress cannot underrun. One credit is spent when word 0
+is output.
+
+4.4 Link path reset
+-------------------
+
+Each crossing FIFO and its link are reset as one unit, the link path. Each
+side's reset is its own domain's synchronized reset ORed with the other
+domain's reset passed through a ``sync_bit``. Both pointers restart from
+zero. A short reset on either side is held until the other side has entered
+its path reset, so that neither side samples the other's pointer before it is
+cleared. ``linkN_ready`` stays low until both sides are out of reset. The
+credit counter is outside the path and is cleared only by ``pg_rst_n``. A
+cell cut by a path reset leaves the link with fewer than eight words, and no
+complete cell may leave a link with a word that was not written for it.
+
+5 Buffer and its schedule
+=========================
+
+5.1 Organization
+----------------
+
+The buffer holds 256 cells in four banks of four 64x256 macros. Bank k holds
+beat k of every cell. Within a bank, pointer bits 7:6 select the macro,
+called its column, and bits 5:0 the word.
+
+5.2 Read schedule
+-----------------
+
+A 2-bit slot counter s runs in the top. In slot s, partition p may read bank
+(s + p) mod 4. The following table gives the bank each partition reads in
+each slot. The four partitions never meet in a bank.
+
+======  =====  =====  =====  =====
+Slot    pg0    pg1    pg2    pg3
+======  =====  =====  =====  =====
+0       **0**  1      2      3
+1       1      2      3      **0**
+2       2      3      **0**  1
+3       3      **0**  1      2
+======  =====  =====  =====  =====
+
+A read window covers beats 0 to 3 of one cell in four consecutive cycles,
+starting in the slot marked in bold. The hub commits a partition's window for
+its held fetch request in the cycle before the window starts, or leaves the
+window idle, and signals the commit with ``fetch_accept``. Each partition
+therefore reads at most one cell per four cycles, which is 256 Gb/s for two
+links that drain
+200 Gb/s.
+
+5.3 Writer
+----------
+
+The writer writes beat k into bank k at E(4+k), so it shares each bank with
+exactly one partition for the whole cell, the one whose window starts at E4.
+That window is committed at E3, and the allocator then takes the new cell
+from a column other than the one being read. Of the allowed columns it takes
+the one with the most free cells, which keeps the columns level for the
+credit rule. A read and a write therefore never meet in one macro.
+
+The shortest path from a descriptor write to the read of the cell's beat 3 is
+longer than the three cycles between the descriptor write and the write of
+beat 3, so a descriptor can be written before the cell's last beat.
+
+6 Memories
+==========
+
+The 24 macros are listed in the following table. All are single-port kit
+SRAMs behind project wrappers with a registered read, whose data is valid in
+the cycle after the read. The project provides the behavioural models that
+the kit lacks.
+
+=================  =====  ===========================  ================
+Macro              Count  Use                          Wrapper
+=================  =====  ===========================  ================
+fakeram7_64x256    16     cell buffer, 4 banks of 4    sram_buffer
+fakeram_256x128    4      descriptor queues            sram_descriptor
+fakeram_256x64     4      group table banks            sram_group
+=================  =====  ===========================  ================
+
+The kit provides one timing model per macro, for a typical corner only. Every
+timing figure on a path into or out of a macro is therefore an estimate at
+the slow and fast corners. Clock gates use the kit's ICG cell behind
+``clock_gate``, and synchronizers use ``sync_bit`` (two flops) and
+``reset_synchronizer``.
+
+7 Clocking
+==========
+
+7.1 Trunk and regional gates
+----------------------------
+
+core_clk enters at the inner corner of the notch and drives a trunk of placed
+buffers to nine regional gates, listed in the following table.
+
+========================  =====  ============================================
+Region                    Gates  Contents
+========================  =====  ============================================
+Partition core side       4      everything on core_clk in ``u_port_groupN``,
+                                 gate placed right after the core_clk pin
+Buffer bank               4      the bank's four macros, address and data
+                                 registers
+Lookup and split          1      intake past the port register, lookup,
+                                 split, allocator, copy counts, descriptor
+                                 queues, pumps, read hub and register port
+                                 core side
+========================  =====  ============================================
+
+Each gate must see core_clk 200 to 260 ps after the pin, and all nine
+arrivals lie within 25 ps of each other. Every core_clk flop sits behind a
+gate except the crossbar port register, the reachability input register, the
+register-port crossing registers, the edge registers that receive unannounced
+transfers from other regions, and the enable flops. These are about 400 of
+the planned 34,000 core_clk flops, so about 99% sit behind a gate against the
+required 90%. The SRAM clock pins hang on their region's gated tree.
+
+7.2 Gate enable rule
+--------------------
+
+A region's enable is its domain's synchronized reset, held until the region's
+post-reset work is done, ORed with every event that can change a flop or SRAM
+of the region in the next cycle. The events of each region are listed in the
+following table.
+
+=====================  =======================================================
+Region                 Enable terms
+=====================  =======================================================
+Buffer bank k          core reset, a committed read window in bank k, a
+                       writer slot in bank k
+Lookup and split       core reset held until the initial crossbar credits are
+                       returned, port and update input registers valid,
+                       pipeline or pending queue occupied, a descriptor queue
+                       not empty, a pump credit outstanding, a copy count
+                       decrement due, a register request pending, a fetch
+                       request or descriptor credit in an edge register
+Partition core side    core reset, ``desc_wake``, busy, each link's path
+                       reset synchronized to core_clk and held until the core
+                       side has been clocked in reset
+=====================  =======================================================
+
+A transfer whose sender cannot announce it a cycle ahead is captured by an
+ungated register at the edge of the receiving region. The partition's busy
+flag is high while it holds a descriptor, a fetch request or an accepted
+fetch, or owes a descriptor credit. Each enable is decided by a flop clocked
+late in the tree and must open its gate in the next cycle (section 9.5).
+
+7.3 Insertion delay and skew
+----------------------------
+
+Every core_clk sink in the top and the partitions must see the clock at most
+600 ps after the pin, with at most 100 ps of skew across the slice. The
+partitions' trees are built first, and the top's regional trees are built to
+the partitions' measured latency, planned at 450 to 500 ps at every sink.
+Each pg_clkN enters beside its partition and must reach its sinks within
+350 ps with at most 80 ps of skew. mgmt_clk serves only the register port.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is an L, a bounding box of about 1.25:1 with the northeast
+quarter left free for the PLL and clock hub. The database die is the bounding
+box, because the tools and the sign-off figures take a rectangle. The notch
+carries placement and routing blockages on every layer, and the power grid
+stops at its edge. ``core_clk`` is a pin at the notch's inner corner, inside
+the box. The planned box is 440 x 352 um (section 9.4). It is replaced by the
+figure from the first placement and fixed at RTL freeze.
+
+8.2 Regions
+-----------
+
+The regions follow the data flow, as the following table shows.
+
+======================  ===================================  ======================================
+Region                  Place                                Contents
+======================  ===================================  ======================================
+Partitions              along the outer edges, pg0 above     ``u_port_group0`` to ``u_port_group3``
+                        pg1 on the west edge, pg2 and pg3
+                        east of pg1 on the south edge
+Intake and lookup       north strip of the west leg          crossbar port registers, group SRAMs,
+                                                             split, reachability matrix
+Buffer banks 0 and 1    west leg, between pg0 and the        8 macros in facing pairs
+                        north strip
+Buffer banks 2 and 3    south leg, east of pg3               8 macros in facing pairs
+Read hub                elbow at the notch's inner corner    rotator, read path registers,
+                                                             allocator, copy counts, descriptor
+                                                             SRAMs and pumps
+Management              east edge of the south leg           register port, reachability input
+                                                             registers
+======================  ===================================  ======================================
+
+Channels between partitions are at most 12 um wide.
+
+8.3 Partition placement and pins
+--------------------------------
+
+Every partition is placed in R0 or MX, since ASAP7 cells cannot be turned by
+90 degrees. Its link pins and pg_clk are on its west edge, lower half, and
+its core pins on its north edge. pg0 and pg1 drive the west edge pins
+directly. The link buses of pg2 and pg3 run down the channel on their west
+side to the south edge pins. The core bus of pg1 rises to M6 and M7 over pg0
+instead of filling the channel between them. Macro pins face the logic that
+uses them, with the pins of each facing pair on their shared channel. The
+four beat buses run from both bank groups around the notch corner into the
+hub, and the four read paths run from the hub to the partitions' north edges.
+Both are pipelined.
+
+8.4 Routing layers and power grid
+---------------------------------
+
+Signals route on M1 to M5 inside a partition and on M1 to M7 at the top. The
+top may cross the partitions and SRAMs on M5 to M7. A partition's supply
+straps end on M5, where its supply pins are. The top's grid uses M1 and M2
+rails, M5 and M6 straps and an M8 and M9 mesh. Supply enters on M9 at bump
+sites on a 50 um pitch per rail, which are the sources of the drop analysis.
+
+9 Budgets
+=========
+
+9.1 Latency
+-----------
+
+The first descriptor is written at E5 without contention, and the last
+descriptor of a cell at E6. Against the limit of 9 cycles this leaves four
+cycles, which are held for wire pipelining between the north strip and the
+hub if placement needs it.
+
+9.2 Throughput and FIFO depth
+-----------------------------
+
+A link drains one beat per two pg_clk cycles, one every 2.56 ns. A link stays
+busy when its FIFO covers one fetch of four beats plus the beats drained
+during the loop L from a FIFO read to a refill visible at the read side, so
+``FIFO_DEPTH`` must be at least 4 + L / 2.56 ns. The following table gives L
+stage by stage for the worst case.
+
+===============================================  ========
+Stage                                            ns
+===============================================  ========
+Read pointer synchronizer                        3.0
+Scheduler register and request to the hub        2.0
+Wait for the partition's window                  3.0
+Buffer read, beat bus, read path, FIFO write     4.0
+Write pointer synchronizer and first read        5.1
+Total                                            17.1
+===============================================  ========
+
+L / 2.56 ns is 6.7, so a depth of 11 covers the loop and 12 leaves one stage
+of margin. Depth 8 needs L below 10.24 ns. The planned figures are checked by
+the workload run at the chosen depth and by one workload run at one depth
+below it.
+
+9.3 Size
+--------
+
+The flops of the top are estimated by unit in the following table.
+
+==========================================================  ==========
+Unit                                                        Flops
+==========================================================  ==========
+Intake (port register, three 256-bit beat delays, state)    1,050
+Lookup and pending queue                                      250
+Reachability matrix and input register                        580
+Split (sub-bitmaps, copy count, start link)                   560
+Allocator and free bitmap                                     280
+Copy counts (256 x 4)                                       1,030
+Read hub (beat bus and read path registers)                 2,060
+Descriptor queues and pumps                                   420
+Register port and counters                                    330
+Gate enables and synchronizers                                 40
+Total                                                       6,600
+==========================================================  ==========
+
+With the rotator and bank multiplexers (about 5,000 cells) and the split's
+selection logic, the top is planned at about 21,000 cells. The partition is
+planned at about 7,500 flops and 24,000 cells at a depth of 12. Of these, the
+FIFO storage takes 2 x 12 x 257 flops, and each step of depth adds or removes
+about 900 cells, so depth 8 gives about 20,400. Both levels are counted at
+the first synthesis, and the planned figures are then replaced.
+
+The planned totals are listed in the following table.
+
+======================  ===========  ===========  ===========
+Level                   Flops        Cells        Status
+======================  ===========  ===========  ===========
+``bulwark_fe`` own      6,600        21,000       planned
+``port_group`` (each)   7,500        24,000       planned
+Slice, placed           36,600       117,000      planned
+Unique logic            14,100       45,000       planned
+======================  ===========  ===========  ===========
+
+9.4 Area and outline
+--------------------
+
+A scan flop (SDFHx1) takes 0.36 um^2 and other cells average about
+0.10 um^2, which puts a partition at about 4,400 um^2 of cells. At 58%
+utilization the partition outline is about 7,600 um^2, planned as
+87 x 87 um. The macros take 33,300 um^2, of which the 16 buffer macros
+(33.25 x 46.8 um each) take 24,900.
+
+The box follows from the stack of regions along each leg, as the following
+table shows for the planned figures.
+
+=========================================  ==============  ================
+Item                                       West leg        South leg
+                                           height (um)     width (um)
+=========================================  ==============  ================
+Partitions                                 2 x 87          3 x 87
+Channels between partitions                12              2 x 12
+Channel to the buffer banks                10              6
+Buffer banks, two rows or two facing       102             149
+pairs
+North strip (group SRAMs 42 um tall)       54
+Total                                      352             440
+=========================================  ==============  ================
+
+The planned box is filled with little margin on either leg. Each micron added
+to the side of a partition adds two microns to the west leg and three to the
+south leg, and the box then grows at 1.25:1. The top's own cells take only a
+few percent of the area left after the partitions and macros, because the
+outline is set by the macro and partition stacks and by the wide buses around
+the notch, not by the top's logic.
+
+9.5 Clock and gate enable timing
+--------------------------------
+
+The trunk delivers core_clk to the gates 200 to 260 ps after the pin, and the
+trees below them reach the sinks at 450 to 500 ps. An enable flop launches at
+up to 500 ps, and its gate samples the enable one period later, at 200 ps at
+the earliest. The enable path therefore has 1000 + 200 - 500 ps, less 30 ps
+of uncertainty and about 20 ps of ICG setup, which is about 650 ps for up to
+250 um of wire and short logic. The trunk report lists each gate's arrival
+and enable slack.
+
+9.6 Port budgets
+----------------
+
+Port budgets are counted from the mean clock arrival at the port registers.
+The following table gives the external delay of every interface and the share
+left inside the slice, which is the period less the external delay and the
+setup uncertainty.
+
+==================  =========  =======  =============  =============
+Interface           Clock      Period   External       Inside
+                                        in / out       in / out
+==================  =========  =======  =============  =============
+Crossbar            core_clk   1.00 ns  550 / 500 ps   420 / 470 ps
+Reachability        core_clk   1.00 ns  450 / 400 ps   520 / 570 ps
+Links               pg_clkN    1.28 ns  510 / 580 ps   740 / 670 ps
+Register port       mgmt_clk   10.0 ns  4.5 / 4.5 ns   5.25 / 5.25 ns
+Scan (shift mode)   each       10.0 ns  4.0 / 4.0 ns   5.97 / 5.97 ns
+==================  =========  =======  =============  =============
+
+The only reachability output is ``reach_ready``. The port registers are
+placed next to their pins, so that most of the inside share is left for the
+wire. The asynchronous reset pins are bounded by a maximum delay to their
+synchronizers.
+
+9.7 Power and IR drop
+---------------------
+
+The macro power used for the drop analysis is given in the following table.
+
+=================  =====  ===============  ==========
+Macro              Count  Power at 1 GHz   Total
+=================  =====  ===============  ==========
+fakeram7_64x256    16     2.5 mW           40 mW
+fakeram_256x128    4      2.5 mW           10 mW
+fakeram_256x64     4      1.5 mW            6 mW
+Total                                      56 mW
+=================  =====  ===============  ==========
+
+The logic is estimated at 60 to 100 mW at 0.7 V, to be replaced by the figure
+from the workload run's activity. At 156 mW the slice draws about
+220 mA. The L holds about 48 bump sites per rail on the 50 um pitch, about
+4.6 mA each.
+
+The drop limit of 3% per rail is shared between the levels, because a
+partition's drop adds to the top's drop at its supply pins. A partition is
+about 87 um across and takes its supply on its own M5 straps directly below
+the top's mesh, so it is given 0.5% (3.5 mV at 0.7 V). The top takes 2.5%
+(17.5 mV at 0.7 V).
+
+9.8 Cell mix
+------------
+
+SLVT cells may make up at most 28% of the cells at each level, which holds
+the die leakage budget.
+
+10 Verification and sign-off
+============================
+
+10.1 Testbench
+--------------
+
+The top-level testbench ``bulwark_fe_tb`` is self-checking and tests all four
+partitions where they stand. It is written from this specification and the
+Bulwark-FE Interface, with a reference model and models of the crossbar, link
+partners, reachability receivers and register master that follow the rules
+given there. The model does not predict which link carries a destination. It
+checks that every destination of every accepted cell is delivered exactly
+once over a link that reaches it, that the sub-bitmaps of a cell are disjoint
+and cover its reachable destinations, that every CRC is right, and that each
+link keeps split order.
+
+The runs of the testbench are listed in the following table.
+
+==============  ==============================================================
+Run             Contents
+==============  ==============================================================
+workload        sustained traffic at full offered load with fan-out under
+                the links' capacity, then with all links saturated. It
+                prints ``FIGURE intake_gbps`` and ``FIGURE link_gbps``
+                (the lowest of the eight links), each counted in whole
+                cells over a window of whole cells, and gives the activity
+                for power.
+reset_core      ``core_rst_n`` alone in mid-traffic, with a link partner
+                whose buffer is full. A credit pulse and a cell follow in
+                the first cycle after the reset ends, and nothing may be
+                accepted while a ready output is low.
+reset_pg        each ``pg_rst_nN`` alone in mid-traffic, and once on an
+                idle partition with its gate closed, with a credit pulse in
+                the first cycle after the reset ends
+reset_mgmt      ``mgmt_rst_n`` alone during a request, and a request in the
+                first cycle after the reset ends
+buffer_full     two links starved of partner credits until the buffer
+                fills, then released, with no cell lost or corrupted
+single_column   traffic and reads that leave free cells in one column only
+all_read        all four partitions reading at full rate while cells arrive
+                back to back
+idle_wake       bursts separated by idle gaps, a group-table write while
+                the slice is idle
+two_links       destinations reachable only through the two links of one
+                partition, after mixed traffic, with both links at 100 Gb/s
+registers       every register, 64-bit group writes under traffic, counter
+                reads against increments, counter clear
+protocol        broken cells and stray beats on the crossbar port, the error
+                counter and the credits returned for them
+==============  ==============================================================
+
+10.2 RTL assertions
+-------------------
+
+The RTL carries the assertions in the following table, and every run checks
+them.
+
+=========================================  ==================================
+Assertion                                  Place
+=========================================  ==================================
+No macro is read and written in one cycle  buffer banks
+No beat is read before it is written       read hub
+No transfer arrives in a closed region     each regional gate
+The allocator always finds a legal cell    allocator
+Descriptor parity is even on every read    descriptor queues
+=========================================  ==================================
+
+10.3 Sign-off
+-------------
+
+Sign-off runs at two levels, ``port_group`` and then ``bulwark_fe``, each
+with the limits of this specification. It covers the testbench on the RTL and
+the netlists, coverage, mutants, equivalence, clock-domain crossings, timing
+in both modes at the slow and fast corners with extracted parasitics and 5%
+OCV, port budgets, electrical rules, placement, routing, the power grid,
+static IR drop, DRC and LVS. The project's own scripts cover the rest, as
+listed in the following table.
+
+=================================  ==========================================
+Script                             Checks
+=================================  ==========================================
+Floorplan check                    utilization, keep-outs, pin sides, core_clk
+                                   pin position, notch blockage, macro
+                                   orientation, scan chains, routing layers
+Descriptor latency                 cycles from beat 0 at the port to the
+                                   first descriptor write
+Clock report                       insertion delay and skew per clock
+Trunk report                       arrival of each regional gate and its
+                                   enable slack
+Gated flops                        share of core_clk flops behind a gate
+Cell mix                           share of SLVT cells
+Flat timing                        both levels timed together with their
+                                   parasitics
+Scan shift                         a shift simulation through every chain
+Reset simulation                   a short four-state simulation in which no
+                                   control output is unknown after reset
+=================================  ==========================================
+
+The first placement's congestion map and the cell counts of the first
+synthesis are recorded with the runs. The measured figures replace the
+planned ones in section 9 as they are obtained.
