@@ -1,0 +1,20 @@
+// ============================================================================
+// clock_gate.sv
+// Regional clock gate on the kit's ICG cell
+// ============================================================================
+
+module clock_gate (
+  input  logic clock,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clock
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clock),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clock)
+  );
+
+endmodule
