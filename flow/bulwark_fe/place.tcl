@@ -1,0 +1,38 @@
+# ============================================================================
+# place.tcl
+# Top-level global placement and scan stitching
+# ============================================================================
+
+source $::env(FLOW_DIR)/kit.tcl
+read_db $::env(OUT_DIR)/2_power_grid.odb
+read_constraints $::env(SDC)
+source $platform/setRC.tcl
+
+set density     0.65
+set scan_chains 8
+set max_wire    200
+
+# ----------------------------------------------------------------------------
+# First placement for the scan order
+# ----------------------------------------------------------------------------
+global_placement -density $density
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -density $density -skip_initial_place
+repair_design -max_wire_length $max_wire
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports and save
+# ----------------------------------------------------------------------------
+source $::env(FLOW_DIR)/report_place.tcl
+write_def     $::env(OUT_DIR)/3_place.def
+write_verilog $::env(OUT_DIR)/3_place.v
+if {$constraint_gaps ne ""} {
+  error "constraint gaps after placement, see reports/3_place_check_setup.txt"
+}
+write_db      $::env(OUT_DIR)/3_place.odb

@@ -1,0 +1,102 @@
+# ============================================================================
+# floorplan.tcl
+# Partition outline, rows, pins and scan flops
+# ============================================================================
+
+source $::env(FLOW_DIR)/kit.tcl
+read_verilog $::env(NETLIST)
+link_design port_group
+read_constraints $::env(SDC)
+source $platform/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Core size
+# ----------------------------------------------------------------------------
+# The area counts every DFFHQN as the scan flop that replaces it below, so
+# that placement starts at the planned utilization with scan in place. The
+# core is square: the top stacks two partitions in its west leg and lines up
+# three along its south edge, each pair 12 um apart, and a square partition
+# fits both legs with one outline.
+set block        [ord::get_db_block]
+set dbu          [$block getDbUnitsPerMicron]
+set utilization  0.58
+set aspect       1.0
+set site_width   0.054
+set row_height   0.270
+set margin       1.08
+
+set cell_area 0.0
+set scan_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+  }
+  set scan_area [expr {$scan_area + $area}]
+}
+
+# The link pins take the lower half of the west edge and the core pins the
+# north edge, one pin every second track, so the pin counts set a floor on the
+# height and width.
+set link_ports  [get_ports {link* pg_clk pg_rst_n}]
+set core_ports  [get_ports {desc_* fetch_* beat_* core_ready core_clk core_rst_n scan_*}]
+set pin_pitch   0.096
+set pin_corner  2.0
+set min_height  [expr {2 * ([llength $link_ports] * $pin_pitch + $pin_corner)}]
+set min_width   [expr {[llength $core_ports] * $pin_pitch + 2 * $pin_corner}]
+
+set core_area   [expr {$scan_area / $utilization}]
+set core_width  [expr {max(sqrt($core_area / $aspect), $min_width)}]
+set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {max($core_area / $core_width, $min_height)}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set die_width   [expr {$core_width + 2 * $margin}]
+set die_height  [expr {$core_height + 2 * $margin}]
+
+puts [format "Synthesized cell area  %10.1f um2" $cell_area]
+puts [format "With scan flops        %10.1f um2" $scan_area]
+puts [format "Core at %2.0f%%           %10.1f um2  (%.3f x %.3f um)" \
+  [expr {$utilization * 100}] [expr {$core_width * $core_height}] $core_width $core_height]
+puts [format "Pins need at least     %.3f x %.3f um" $min_width $min_height]
+puts [format "Die                    %.3f x %.3f um" $die_width $die_height]
+puts [format "Utilization            %.1f%%" [expr {100 * $scan_area / ($core_width * $core_height)}]]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set_routing_layers -signal M2-M5 -clock M4-M5
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master  TAPCELL_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Link side on the west edge, lower half, facing the top's link channel.
+# Core side on the north edge, facing the top's read hub and pumps.
+set_io_pin_constraint -pin_names $link_ports -region left:0-[expr {$die_height / 2}]
+set_io_pin_constraint -pin_names $core_ports -region top:*
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $pin_corner
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+source $::env(FLOW_DIR)/scan_swap.tcl
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+write_db  $::env(OUT_DIR)/2_floorplan.odb
+write_def $::env(OUT_DIR)/2_floorplan.def
