@@ -40,9 +40,9 @@ module port_group #(
 
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]   scan_in,
+  input  logic [9:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [7:0]   scan_out
+  output logic [9:0]   scan_out
 );
 
   localparam int COUNT_WIDTH = $clog2(FIFO_DEPTH + 1);
