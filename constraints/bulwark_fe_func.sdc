@@ -92,18 +92,18 @@ foreach group {0 1 2 3} {
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-# The top's own chains 0 to 6 hold core_clk flops and chain 7 its mgmt_clk
-# flops. Port group p has chains 8p+8 to 8p+15, of which the last holds its
-# pg_clk flops and the others core_clk flops.
+# The top's own chains 0 to 8 hold core_clk flops and chain 9 its mgmt_clk
+# flops. Port group p has chains 10p+10 to 10p+19, of which the last holds
+# its pg_clk flops and the others core_clk flops.
 set_input_delay {*}$core_side -max [expr {0.40 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$core_side -min 0                            [get_ports scan_en]
 
-for {set chain 0} {$chain < 40} {incr chain} {
-  if {$chain == 7} {
+for {set chain 0} {$chain < 50} {incr chain} {
+  if {$chain == 9} {
     set chain_side   $mgmt_side
     set chain_budget [expr {0.40 * $mgmt_period}]
-  } elseif {$chain % 8 == 7} {
-    set chain_side   $pg_side([expr {$chain / 8 - 1}])
+  } elseif {$chain % 10 == 9} {
+    set chain_side   $pg_side([expr {$chain / 10 - 1}])
     set chain_budget [expr {0.40 * $pg_period}]
   } else {
     set chain_side   $core_side

@@ -90,13 +90,13 @@ foreach group {0 1 2 3} {
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-# Chain 7 holds the top's mgmt_clk flops and chain 8p+15 the pg_clk flops of
+# Chain 9 holds the top's mgmt_clk flops and chain 10p+19 the pg_clk flops of
 # port group p. Every other chain holds core_clk flops.
-for {set chain 0} {$chain < 40} {incr chain} {
-  if {$chain == 7} {
+for {set chain 0} {$chain < 50} {incr chain} {
+  if {$chain == 9} {
     set chain_side $mgmt_side
-  } elseif {$chain % 8 == 7} {
-    set chain_side $pg_side([expr {$chain / 8 - 1}])
+  } elseif {$chain % 10 == 9} {
+    set chain_side $pg_side([expr {$chain / 10 - 1}])
   } else {
     set chain_side $core_side
   }

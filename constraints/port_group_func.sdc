@@ -77,22 +77,22 @@ set_output_delay {*}$link_side -min 0            $link_outputs
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-# Chains 0 to 6 hold core_clk flops and chain 7 holds pg_clk flops. The top
+# Chains 0 to 8 hold core_clk flops and chain 9 holds pg_clk flops. The top
 # times its scan pins at 40% of the period, so the partition takes scan inputs
 # 60% into the cycle and drives scan outputs by 40%, leaving the top 20% of
 # the period for its wires on each.
-set scan_core_inputs  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set scan_core_inputs  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 
 set_input_delay  {*}$core_side -max [expr {0.60 * $core_period}] $scan_core_inputs
 set_input_delay  {*}$core_side -min 0                            $scan_core_inputs
 set_output_delay {*}$core_side -max [expr {0.60 * $core_period}] $scan_core_outputs
 set_output_delay {*}$core_side -min 0                            $scan_core_outputs
 
-set_input_delay  {*}$link_side -max [expr {0.60 * $pg_period}] [get_ports {scan_in[7]}]
-set_input_delay  {*}$link_side -min 0                          [get_ports {scan_in[7]}]
-set_output_delay {*}$link_side -max [expr {0.60 * $pg_period}] [get_ports {scan_out[7]}]
-set_output_delay {*}$link_side -min 0                          [get_ports {scan_out[7]}]
+set_input_delay  {*}$link_side -max [expr {0.60 * $pg_period}] [get_ports {scan_in[9]}]
+set_input_delay  {*}$link_side -min 0                          [get_ports {scan_in[9]}]
+set_output_delay {*}$link_side -max [expr {0.60 * $pg_period}] [get_ports {scan_out[9]}]
+set_output_delay {*}$link_side -min 0                          [get_ports {scan_out[9]}]
 
 # ----------------------------------------------------------------------------
 # Clock crossings

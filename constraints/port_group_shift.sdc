@@ -45,8 +45,8 @@ source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival core_clk]
 set budget    [expr {0.40 * $shift_period}]
 
-set core_inputs  [get_ports {core_ready desc_wake desc_valid desc_link desc_pointer* desc_bitmap* fetch_accept beat_valid beat_data* scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_outputs [get_ports {desc_credit* fetch_valid fetch_link fetch_pointer* fetch_discard scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set core_inputs  [get_ports {core_ready desc_wake desc_valid desc_link desc_pointer* desc_bitmap* fetch_accept beat_valid beat_data* scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_outputs [get_ports {desc_credit* fetch_valid fetch_link fetch_pointer* fetch_discard scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 
 set_input_delay  {*}$core_side -max $budget $core_inputs
 set_input_delay  {*}$core_side -min 0       $core_inputs
@@ -58,8 +58,8 @@ set_output_delay {*}$core_side -min 0       $core_outputs
 # ----------------------------------------------------------------------------
 set link_side [at_mean_arrival pg_clk]
 
-set link_inputs  [get_ports {link0_credit link1_credit scan_in[7]}]
-set link_outputs [get_ports {link0_data* link0_valid link0_sop link0_ready link1_data* link1_valid link1_sop link1_ready scan_out[7]}]
+set link_inputs  [get_ports {link0_credit link1_credit scan_in[9]}]
+set link_outputs [get_ports {link0_data* link0_valid link0_sop link0_ready link1_data* link1_valid link1_sop link1_ready scan_out[9]}]
 
 set_input_delay  {*}$link_side -max $budget $link_inputs
 set_input_delay  {*}$link_side -min 0       $link_inputs
