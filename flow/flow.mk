@@ -71,21 +71,9 @@ $(PG)/3_place.odb: private PNR_THREADS = 8
 $(PG)/3_place.odb: $(PG)/3_place.sum
 	$(call run_stage,port_group,place.tcl,3_place,$(PG_ENV))
 
-# Abstract and one timing view per corner, each in a session of its own
-$(PG_VIEWS)/views.sum: $(PG)/3_place.odb $(PG_SDC) $(COMMON_TCL) $(FLOW_DIR)/port_group/views.tcl FORCE
-	$(stamp)
-$(PG_VIEWS)/port_group.lef: $(PG_VIEWS)/views.sum
-	$(call run_stage,port_group,views.tcl,views_slow,$(PG_ENV) CORNER=SS VIEW=slow)
-	$(call run_stage,port_group,views.tcl,views_typical,$(PG_ENV) CORNER=TT VIEW=typical)
-	$(call run_stage,port_group,views.tcl,views_fast,$(PG_ENV) CORNER=FF VIEW=fast)
-
-$(foreach corner,slow typical fast,$(PG_VIEWS)/port_group_$(corner).lib): $(PG_VIEWS)/port_group.lef
-	@test -f $@
-
-.PHONY: floorplan-port_group place-port_group views-port_group
+.PHONY: floorplan-port_group place-port_group
 floorplan-port_group: $(PG)/2_power_grid.odb
 place-port_group:     $(PG)/3_place.odb
-views-port_group:     $(PG_VIEWS)/port_group.lef
 
 # ----------------------------------------------------------------------------
 # Top level
@@ -164,3 +152,120 @@ check-floorplan-cases:
 	    || { echo "$$case: did not fail on $$(cat $$case/expect)"; cat $$log; exit 1; }; \
 	  echo "$$case: $$(grep -m1 "^FAIL  $$(cat $$case/expect) " $$log)"; \
 	done
+
+# ============================================================================
+# Partition clock tree, routing, finish and hand-off views
+# ============================================================================
+# Setup and hold are repaired at the slow and fast corners together. Views
+# and clock reports load one corner a session.
+PG_REPAIR_ENV := $(PG_ENV) CORNERS="SS FF"
+PG_FINAL      := $(PG)/final
+CELL_GDS      := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+$(PG)/4_cts.sum: $(PG)/3_place.odb $(PG_SDC) $(COMMON_TCL) $(FLOW_DIR)/port_group/cts.tcl FORCE
+	$(stamp)
+$(PG)/4_cts.odb: private PNR_THREADS = 8
+$(PG)/4_cts.odb: $(PG)/4_cts.sum
+	$(call run_stage,port_group,cts.tcl,4_cts,$(PG_REPAIR_ENV))
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+$(PG)/5_route.sum: $(PG)/4_cts.odb $(PG_SDC) $(COMMON_TCL) $(FLOW_DIR)/port_group/route.tcl FORCE
+	$(stamp)
+$(PG)/5_2_route.odb: private PNR_THREADS = 8
+$(PG)/5_2_route.odb: $(PG)/5_route.sum
+	$(call run_stage,port_group,route.tcl,5_route,$(PG_REPAIR_ENV))
+
+# ----------------------------------------------------------------------------
+# Fill, final database and GDS
+# ----------------------------------------------------------------------------
+$(PG_FINAL)/final.sum: $(PG)/5_2_route.odb $(PG_SDC) $(COMMON_TCL) $(FLOW_DIR)/port_group/finish.tcl FORCE
+	$(stamp)
+$(PG_FINAL)/6_final.odb: $(PG_FINAL)/final.sum
+	$(call run_stage,port_group,finish.tcl,6_final,$(PG_ENV) FINAL_DIR=$(PG_FINAL))
+
+$(PG_FINAL)/6_final.gds: $(PG_FINAL)/6_final.odb scripts/gds_merge.py
+	@echo "port_group: 6_final.gds"
+	@$(PYTHON) scripts/gds_merge.py --def $(PG_FINAL)/6_final.def --top port_group \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(CELL_LEF)) \
+	  $(addprefix --gds ,$(CELL_GDS)) --out $@ > $(PG)/logs/6_gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(PG)/logs/6_gds.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Clock report per corner
+# ----------------------------------------------------------------------------
+PG_CLOCK_REPORTS := $(foreach corner,SS TT FF,$(PG)/reports/clocks_$(corner).txt)
+
+$(PG)/reports/clocks_%.txt: $(PG_FINAL)/6_final.odb scripts/clock_report.tcl $(PG_SDC) $(COMMON_TCL)
+	@mkdir -p $(@D)
+	@echo "port_group: clock report $*"
+	@env FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(PG_SDC) CORNER=$* \
+	  DATABASE=$(PG_FINAL)/6_final.odb GATE=u_core_clock_gate.u_icg REPORT=$@ \
+	  $(PNR) $(PNR_FLAGS) scripts/clock_report.tcl > $(PG)/logs/clocks_$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(PG)/logs/clocks_$*.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Hand-off views, one corner a session
+# ----------------------------------------------------------------------------
+$(PG_VIEWS)/views.sum: $(PG_FINAL)/6_final.odb $(PG_SDC) $(COMMON_TCL) $(FLOW_DIR)/port_group/views.tcl FORCE
+	$(stamp)
+$(PG_VIEWS)/port_group.lef: $(PG_VIEWS)/views.sum
+	$(call run_stage,port_group,views.tcl,views_slow,$(PG_ENV) FINAL_DIR=$(PG_FINAL) CORNER=SS VIEW=slow)
+	$(call run_stage,port_group,views.tcl,views_typical,$(PG_ENV) FINAL_DIR=$(PG_FINAL) CORNER=TT VIEW=typical)
+	$(call run_stage,port_group,views.tcl,views_fast,$(PG_ENV) FINAL_DIR=$(PG_FINAL) CORNER=FF VIEW=fast)
+
+$(foreach corner,slow typical fast,$(PG_VIEWS)/port_group_$(corner).lib): $(PG_VIEWS)/port_group.lef
+	@test -f $@
+
+.PHONY: cts-port_group route-port_group final-port_group clocks-port_group views-port_group
+cts-port_group:    $(PG)/4_cts.odb
+route-port_group:  $(PG)/5_2_route.odb
+final-port_group:  $(PG_FINAL)/6_final.gds
+clocks-port_group: $(PG_CLOCK_REPORTS)
+views-port_group:  $(PG_VIEWS)/port_group.lef
+
+# ============================================================================
+# Top-level clock tree, routing and finish
+# ============================================================================
+# The trunk and the regional trees are built to the partition's measured
+# clock figures, so the top's tree follows the routed partition.
+TOP_REPAIR_ENV := $(TOP_ENV) CORNERS="SS FF" PARTITION_CLOCKS=$(PG)/reports/clocks_SS.txt
+TOP_FINAL      := $(TOP)/final
+TOP_MACRO_LEF  := $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+
+$(TOP)/4_cts.sum: $(TOP)/3_place.odb $(TOP_SDC) $(COMMON_TCL) $(FLOW_DIR)/bulwark_fe/cts.tcl \
+		$(PG)/reports/clocks_SS.txt FORCE
+	$(stamp)
+$(TOP)/4_cts.odb: private PNR_THREADS = 8
+$(TOP)/4_cts.odb: $(TOP)/4_cts.sum
+	$(call run_stage,bulwark_fe,cts.tcl,4_cts,$(TOP_REPAIR_ENV))
+
+$(TOP)/5_route.sum: $(TOP)/4_cts.odb $(TOP_SDC) $(COMMON_TCL) $(FLOW_DIR)/bulwark_fe/route.tcl FORCE
+	$(stamp)
+$(TOP)/5_2_route.odb: private PNR_THREADS = 8
+$(TOP)/5_2_route.odb: $(TOP)/5_route.sum
+	$(call run_stage,bulwark_fe,route.tcl,5_route,$(TOP_REPAIR_ENV))
+
+$(TOP_FINAL)/final.sum: $(TOP)/5_2_route.odb $(TOP_SDC) $(COMMON_TCL) $(FLOW_DIR)/bulwark_fe/finish.tcl FORCE
+	$(stamp)
+$(TOP_FINAL)/6_final.odb: $(TOP_FINAL)/final.sum
+	$(call run_stage,bulwark_fe,finish.tcl,6_final,$(TOP_ENV) FINAL_DIR=$(TOP_FINAL))
+
+# The SRAMs have no layout in the kit and stay empty cells, as black boxes
+$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.odb $(PG_FINAL)/6_final.gds scripts/gds_merge.py
+	@echo "bulwark_fe: 6_final.gds"
+	@$(PYTHON) scripts/gds_merge.py --def $(TOP_FINAL)/6_final.def --top bulwark_fe \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(CELL_LEF) $(TOP_MACRO_LEF) $(PG_VIEWS)/port_group.lef) \
+	  $(addprefix --gds ,$(CELL_GDS) $(PG_FINAL)/6_final.gds) --allow-empty 'fakeram.*' --out $@ \
+	  > $(TOP)/logs/6_gds.log 2>&1 || { rm -f $@; tail -20 $(TOP)/logs/6_gds.log; exit 1; }
+
+.PHONY: cts-bulwark_fe route-bulwark_fe final-bulwark_fe
+cts-bulwark_fe:   $(TOP)/4_cts.odb
+route-bulwark_fe: $(TOP)/5_2_route.odb
+final-bulwark_fe: $(TOP_FINAL)/6_final.gds

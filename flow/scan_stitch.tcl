@@ -32,15 +32,24 @@ foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
 # Chains per domain
 # ----------------------------------------------------------------------------
 # Every domain starts with one chain, and the rest go one at a time to the
-# domain whose chains are longest. The level's own chains take scan_in[0]
-# upwards; at the top the higher ports belong to the partitions. Chains over
-# the length limit are still stitched and reported, so that the floorplan
-# check shows the miss.
-set chain_count $scan_chains
+# domain whose chains are longest. A level whose constraints fix the chains
+# of each clock gives scan_chains as a dictionary of clock and count instead.
+# The level's own chains take scan_in[0] upwards; at the top the higher ports
+# belong to the partitions. Chains over the length limit are still stitched
+# and reported, so that the floorplan check shows the miss.
 set chains {}
 dict for {clock flops} $domains {
   dict set chains $clock 1
   puts [format "Scan flops on %-10s %6d" $clock [llength $flops]]
+}
+if {[llength $scan_chains] > 1} {
+  set chains      $scan_chains
+  set chain_count [tcl::mathop::+ {*}[dict values $chains]]
+  if {[lsort [dict keys $chains]] ne [lsort [dict keys $domains]]} {
+    error "scan chains are given for [dict keys $chains], the design has [dict keys $domains]"
+  }
+} else {
+  set chain_count $scan_chains
 }
 if {[dict size $chains] > $chain_count} {
   error "scan needs a chain for each of [dict size $chains] clock domains, the design has $chain_count"
@@ -58,7 +67,7 @@ proc longest_domain {} {
   }
   list $longest $length
 }
-for {set used [dict size $chains]} {$used < $chain_count} {incr used} {
+for {set used [tcl::mathop::+ {*}[dict values $chains]]} {$used < $chain_count} {incr used} {
   dict incr chains [lindex [longest_domain] 0]
 }
 set longest [expr {int(ceil([lindex [longest_domain] 1]))}]

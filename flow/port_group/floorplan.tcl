@@ -82,15 +82,6 @@ tapcell -distance 25 \
   -endcap_master  TAPCELL_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
-# Pins
-# ----------------------------------------------------------------------------
-# Link side on the west edge, lower half, facing the top's link channel.
-# Core side on the north edge, facing the top's read hub and pumps.
-set_io_pin_constraint -pin_names $link_ports -region left:0-[expr {$die_height / 2}]
-set_io_pin_constraint -pin_names $core_ports -region top:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $pin_corner
-
-# ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
 source $::env(FLOW_DIR)/scan_swap.tcl

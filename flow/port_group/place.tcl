@@ -9,7 +9,7 @@ read_constraints $::env(SDC)
 source $platform/setRC.tcl
 
 set density     0.65
-set scan_chains 8
+set scan_chains {core_clk 9 pg_clk 1}
 set max_wire    200
 
 # ----------------------------------------------------------------------------

@@ -28,6 +28,22 @@ add_pdn_connect -grid core -layers {M2 M5}
 pdngen
 
 # ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Link side on the west edge, lower half, facing the top's link channel.
+# Core side on the north edge, facing the top's read hub and pumps. Pins are
+# placed after the grid, because the M5 straps reach the die edge and a pin
+# beside one cannot be routed.
+set link_ports [get_ports {link* pg_clk pg_rst_n}]
+set core_ports [get_ports {desc_* fetch_* beat_* core_ready core_clk core_rst_n scan_*}]
+set die_height [expr {[[[ord::get_db_block] getDieArea] dy] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set pin_corner 2.0
+
+set_io_pin_constraint -pin_names $link_ports -region left:0-[expr {$die_height / 2}]
+set_io_pin_constraint -pin_names $core_ports -region top:*
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $pin_corner
+
+# ----------------------------------------------------------------------------
 # Save
 # ----------------------------------------------------------------------------
 check_power_grid -net VDD

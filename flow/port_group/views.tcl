@@ -4,8 +4,9 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/kit.tcl
-read_db $::env(OUT_DIR)/3_place.odb
+read_db $::env(FINAL_DIR)/6_final.odb
 
+set view     $::env(VIEW)
 set view_dir $::env(OUT_DIR)/views
 file mkdir $view_dir
 
@@ -20,15 +21,28 @@ close $source
 set sdc [open $view_dir/port_group_views.sdc w]
 puts $sdc [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] \n]
 close $sdc
+
+set ::clock_tree_built 1
 read_constraints $view_dir/port_group_views.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed partition
+# ----------------------------------------------------------------------------
+# The kit has one set of extraction rules, so every corner reads the same
+# parasitics.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $view_dir/port_group.spef
+read_spef  $view_dir/port_group.spef
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-set view $::env(VIEW)
 write_timing_model -library_name port_group_$view $view_dir/port_group_$view.lib
+report_worst_slack -max
+report_worst_slack -min
+
 if {$view eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/port_group.lef
+  write_sdc -no_timestamp $view_dir/port_group.sdc
 }

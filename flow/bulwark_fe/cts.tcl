@@ -1,0 +1,390 @@
+# ============================================================================
+# cts.tcl
+# Top-level core_clk trunk, regional trees and repair
+# ============================================================================
+
+source $::env(FLOW_DIR)/kit.tcl
+read_db $::env(OUT_DIR)/3_place.odb
+
+set ::clock_tree_built 0
+read_constraints $::env(SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set report_dir $::env(OUT_DIR)/reports
+file mkdir $report_dir
+
+# ----------------------------------------------------------------------------
+# Partition clock figures
+# ----------------------------------------------------------------------------
+# The partition's own clock report gives the slow-corner delay from its
+# core_clk pin to its regional gate and to its sinks. The trunk aims every
+# gate at the same arrival, so a partition pin is driven earlier by its gate
+# delay, and the top's regional trees are built out to the partition sinks.
+set partition_report [open $::env(PARTITION_CLOCKS)]
+set partition_gate  ""
+set partition_sinks ""
+foreach line [split [read $partition_report] \n] {
+  if {[regexp {^core_clk\s+all\s+\d+\s+\S+\s+(\S+)} $line -> mean]} {
+    set partition_sinks $mean
+  }
+  if {[regexp {^Gate \S+/CLK\s+early\s+(\S+)\s+late\s+(\S+)} $line -> early late]} {
+    set partition_gate [expr {($early + $late) / 2.0}]
+  }
+}
+close $partition_report
+if {$partition_gate eq "" || $partition_sinks eq ""} {
+  error "no core_clk figures in $::env(PARTITION_CLOCKS)"
+}
+
+set gate_target   245.0
+set gate_window   10.0
+set sink_target   [expr {$gate_target - $partition_gate + $partition_sinks}]
+set sink_window   15.0
+set trunk_step    80.0
+set trunk_buffer  BUFx12f_ASAP7_75t_L
+set delay_buffer  BUFx2_ASAP7_75t_L
+puts [format "Partition gate and sinks  %.1f / %.1f ps after its pin" $partition_gate $partition_sinks]
+puts [format "Gate target               %.1f ps, sinks %.1f ps" $gate_target $sink_target]
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list $x $y
+}
+
+proc full_name {iterm} {
+  return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+# Early and late arrival of the rising clock edge at a pin, at the slow
+# corner alone, since the session also holds the fast one
+proc clock_edges {pin_name} {
+  with_output_to_variable text [list report_arrival -scene $::corner -digits 3 [get_pins $pin_name]]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock edge reaches $pin_name"
+  }
+  list $early $late
+}
+
+# Midway between early and late, by the placement estimate
+proc arrival {pin_name} {
+  estimate_parasitics -placement
+  lassign [clock_edges $pin_name] early late
+  expr {($early + $late) / 2.0}
+}
+
+# Mean arrival over the register clock pins of a tree
+proc tree_latency {pins} {
+  estimate_parasitics -placement
+  set total 0.0
+  foreach pin $pins {
+    lassign [clock_edges $pin] early late
+    set total [expr {$total + ($early + $late) / 2.0}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+# A placed buffer from one net to a new one
+proc add_buffer {master name input x y} {
+  set block [ord::get_db_block]
+  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  $input setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# ----------------------------------------------------------------------------
+# Trunk targets
+# ----------------------------------------------------------------------------
+# Five gates of the top (four banks, lookup and split) and the core_clk pins
+# of the four partitions, whose gates sit right behind them.
+set clock_net [[$block findBTerm core_clk] getNet]
+set targets {}
+set ungated {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    dict set targets $iterm partition
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    dict set targets $iterm gate
+  } else {
+    lappend ungated $iterm
+  }
+}
+if {[dict size $targets] != 9} {
+  error "the trunk needs nine regional gates, core_clk reaches [dict size $targets]"
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+# One root buffer at the pin, then one chain of placed buffers for each gate,
+# first across and then along. Every chain starts with a buffer beside the
+# root, so that the root drives nine short stubs rather than nine long wires,
+# and then places one every trunk_step.
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set root_x  [expr {[$pin_box xMin] - 2 * $dbu}]
+set root_y  [expr {[$pin_box yMin] - 2 * $dbu}]
+set root    [add_buffer BUFx12f_ASAP7_75t_L clock_trunk_root $clock_net $root_x $root_y]
+
+set index 0
+dict for {iterm kind} $targets {
+  lassign [pin_location $iterm] x y
+  set length [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
+  set stages [expr {max(1, int(ceil($length / $trunk_step)))}]
+  $iterm disconnect
+  set net $root
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set share [expr {($stage - 1) * $trunk_step * $dbu}]
+    set across [expr {abs($x - $root_x)}]
+    if {$share <= $across} {
+      set buffer_x [expr {$root_x + ($x > $root_x ? $share : -$share)}]
+      set buffer_y $root_y
+    } else {
+      set buffer_x $x
+      set rest [expr {min($share - $across, abs($y - $root_y))}]
+      set buffer_y [expr {$root_y + ($y > $root_y ? $rest : -$rest)}]
+    }
+    set net [add_buffer $trunk_buffer clock_trunk_${index}_$stage $net $buffer_x $buffer_y]
+  }
+  $iterm connect $net
+  dict set trunk_end $iterm [list $net $index]
+  incr index
+}
+
+# Ungated registers hang on a branch of their own from the root
+set ungated_net [add_buffer BUFx12f_ASAP7_75t_L clock_ungated $root $root_x $root_y]
+foreach iterm $ungated {
+  $iterm disconnect
+  $iterm connect $ungated_net
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Gate arrivals
+# ----------------------------------------------------------------------------
+# Short branches get delay buffers in front of their gate until every gate
+# sees the clock within the window around the target.
+set_propagated_clock [all_clocks]
+dict for {iterm end} $trunk_end {
+  lassign $end net index
+  set kind [dict get $targets $iterm]
+  set offset [expr {$kind eq "partition" ? $partition_gate : 0.0}]
+  set pad 0
+  while {[arrival [full_name $iterm]] + $offset < $gate_target - $gate_window / 2} {
+    lassign [pin_location $iterm] x y
+    $iterm disconnect
+    set net [add_buffer $delay_buffer clock_trunk_${index}_delay$pad $net $x $y]
+    $iterm connect $net
+    detailed_placement
+    incr pad
+    if {$pad > 20} {
+      error "gate [full_name $iterm] stays early after 20 delay buffers"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Regional trees
+# ----------------------------------------------------------------------------
+# SRAM clock pins leave their gated nets while the trees are built, because
+# the tree builder would give the macros a tree of their own. Each is hung on
+# the nearest leaf of its region's tree afterwards.
+set sram_pins {}
+set tree_nets [list $ungated_net]
+dict for {iterm kind} $targets {
+  if {$kind ne "gate"} continue
+  set gated [[[$iterm getInst] findITerm GCLK] getNet]
+  lappend tree_nets $gated
+  foreach load [$gated getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      lappend sram_pins [list $load $gated]
+      $load disconnect
+    }
+  }
+}
+
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis \
+  -clk_nets   [lmap net $tree_nets {$net getName}] \
+  -buf_list   $clock_buffers \
+  -root_buf   BUFx12f_ASAP7_75t_L \
+  -max_slew   70 \
+  -max_skew   30 \
+  -no_gate_clones \
+  -no_tree_balance
+
+# Nearest leaf net of the region's tree for each SRAM
+proc leaf_nets {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} continue
+      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        set registers 1
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+foreach entry $sram_pins {
+  lassign $entry iterm gated
+  lassign [pin_location $iterm] x y
+  set best ""
+  set best_distance 0
+  foreach leaf [leaf_nets $gated] {
+    foreach load [$leaf getITerms] {
+      if {![$load isOutputSignal]} continue
+      lassign [pin_location $load] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  $iterm connect $best
+}
+
+# ----------------------------------------------------------------------------
+# Regional tree latency
+# ----------------------------------------------------------------------------
+# Each region's tree root gets delay buffers until its registers see the
+# clock where the partitions' sinks do, so skew across the slice stays small.
+proc register_pins {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        lappend pins [full_name $iterm]
+      }
+    }
+  }
+  return $pins
+}
+
+foreach net $tree_nets {
+  set pins [register_pins $net]
+  if {![llength $pins]} continue
+  set pad 0
+  while {[tree_latency $pins] < $sink_target - $sink_window / 2} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    lassign [pin_location $driver] x y
+    set padded [odb::dbNet_create $block [$net getName]_delayed$pad]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $padded
+      }
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] [$net getName]_delay$pad]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $padded
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    $padded setSigType CLOCK
+    set net $padded
+    detailed_placement
+    incr pad
+    if {$pad > 20} {
+      error "tree [$net getName] stays early after 20 delay buffers"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Port budgets against the built tree
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+set setup_margin 20
+set hold_margin  25
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Trunk report
+# ----------------------------------------------------------------------------
+# Arrivals are midway between early and late at the slow corner, from the
+# core_clk pin. A partition's gate and sinks count its own delays behind its
+# pin, and its enable is timed inside it.
+estimate_parasitics -placement
+set trunk [open $report_dir/4_cts_trunk.txt w]
+puts $trunk [format "%-42s %8s %8s %8s %8s %12s" gate early late arrival sinks enable_slack]
+dict for {iterm kind} $targets {
+  set name [full_name $iterm]
+  lassign [clock_edges $name] early late
+  if {$kind eq "partition"} {
+    set early [expr {$early + $partition_gate}]
+    set late  [expr {$late + $partition_gate}]
+    set sinks [expr {($early + $late) / 2.0 - $partition_gate + $partition_sinks}]
+    set slack inside
+  } else {
+    set sinks [tree_latency [register_pins [[[$iterm getInst] findITerm GCLK] getNet]]]
+    set slack [format %.1f [get_property [get_pins [string map {/CLK /ENA} $name]] slack_max]]
+  }
+  puts $trunk [format "%-42s %8.1f %8.1f %8.1f %8.1f %12s" $name $early $late [expr {($early + $late) / 2.0}] $sinks $slack]
+}
+puts $trunk [format "%-42s %8s %8s %8s %8.1f %12s" "ungated registers" - - - \
+  [tree_latency [register_pins $ungated_net]] -]
+close $trunk
+
+report_clock_skew > $report_dir/4_cts_skew.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/4_cts_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/4_cts_hold.txt
+report_worst_slack -max
+report_worst_slack -min
+
+write_def     $::env(OUT_DIR)/4_cts.def
+write_verilog $::env(OUT_DIR)/4_cts.v
+write_db      $::env(OUT_DIR)/4_cts.odb
