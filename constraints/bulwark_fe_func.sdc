@@ -141,3 +141,10 @@ set_max_delay $pg_period   -ignore_clock_latency -from [get_ports {pg_rst_n0 pg_
 
 # Release is retimed by the synchronizers, so removal at their pins is not checked
 set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n pg_rst_n0 pg_rst_n1 pg_rst_n2 pg_rst_n3}]
+
+# The partitions' timing views carry no check on their raw reset pins, so the
+# same bound is set on those pins as endpoints. The partitions synchronize
+# them inside, and hold is waived for the same reason as above.
+set_max_delay $core_period -ignore_clock_latency -to [get_pins {u_port_group*/core_rst_n}]
+set_max_delay $pg_period   -ignore_clock_latency -to [get_pins {u_port_group*/pg_rst_n}]
+set_false_path -hold -to [get_pins {u_port_group*/core_rst_n u_port_group*/pg_rst_n}]

@@ -1,0 +1,46 @@
+# ============================================================================
+# Makefile
+# Build, check and hand-off targets of Bulwark-FE
+# ============================================================================
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+include flow/flow.mk
+
+SIGNOFF ?= signoff
+LEVELS  := port_group bulwark_fe
+
+.PHONY: all ci bench early signoff clean-build
+
+# ----------------------------------------------------------------------------
+# Default: both levels through placement
+# ----------------------------------------------------------------------------
+all: place-port_group views-port_group place-bulwark_fe pictures
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci:
+	scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Testbench through the sign-off command
+# ----------------------------------------------------------------------------
+bench:
+	$(SIGNOFF) run signoff/bulwark_fe.toml --only lock,design,bench --out build/signoff/bench_bulwark_fe
+	$(SIGNOFF) run signoff/port_group.toml --only lock,design,bench --out build/signoff/bench_port_group
+
+# ----------------------------------------------------------------------------
+# Constraints and taps before routing
+# ----------------------------------------------------------------------------
+early: place-port_group synth-bulwark_fe
+	$(SIGNOFF) run signoff/port_group.toml --early build/port_group/3_place.def --out build/signoff/early_port_group
+	$(SIGNOFF) run signoff/bulwark_fe.toml --early build/bulwark_fe/synth/synth.v --out build/signoff/early_bulwark_fe
+
+# ----------------------------------------------------------------------------
+# Whole sign-off, partition first
+# ----------------------------------------------------------------------------
+signoff: all
+	$(SIGNOFF) run signoff/port_group.toml
+	$(SIGNOFF) run signoff/bulwark_fe.toml

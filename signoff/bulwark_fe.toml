@@ -1,0 +1,47 @@
+# --------------------------------------------------------------------
+# bulwark_fe.toml     Sign-off configuration of the top level
+# --------------------------------------------------------------------
+
+include = "signoff/bulwark_fe.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/bulwark_fe/synth/synth.v"
+def   = "build/bulwark_fe/final/6_final.def"
+gds   = "build/bulwark_fe/final/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/bulwark_fe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bulwark_fe_shift.sdc"]
+
+# Memories with the project's own models
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+# Partition, hardened once and placed four times
+[[macro]]
+name = "port_group"
+lef  = "build/port_group/views/port_group.lef"
+gds  = "build/port_group/final/6_final.gds"
+lib  = { slow = "build/port_group/views/port_group_slow.lib", typical = "build/port_group/views/port_group_typical.lib", fast = "build/port_group/views/port_group_fast.lib" }
+
+# Scan is stitched after placement
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
