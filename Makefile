@@ -7,6 +7,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 include flow/flow.mk
+include tools/checks.mk
+include scripts/checks.mk
 
 SIGNOFF ?= signoff
 LEVELS  := port_group bulwark_fe

@@ -29,12 +29,38 @@ step() {
 }
 
 
+# Steps that run in the background and are tallied at the end
+declare -A background
+start() {
+    local name=$1
+    shift
+    echo "---- $name (background)"
+    ( "$@" > build/ci/$name.log 2>&1; echo $? > build/ci/$name.rc ) &
+    background[$name]=$!
+}
+
+collect() {
+    local name
+    for name in "${!background[@]}"; do
+        wait "${background[$name]}"
+        if [ "$(cat build/ci/$name.rc 2>/dev/null)" = 0 ]; then
+            passed=$((passed + 1))
+            echo "PASS $name"
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "FAIL $name"
+            tail -30 build/ci/$name.log
+        fi
+    done
+}
+
 # ----------------------------------------------------------------------------
-# Function: lock, design, bench and mutants at both levels
+# Function: lock, design, bench, coverage and mutants at both levels
 # ----------------------------------------------------------------------------
-step lock              signoff lock
-step bench_bulwark_fe  signoff run signoff/bulwark_fe.toml --only lock,design,bench,mutants --out build/ci/so_bench_bulwark_fe
-step bench_port_group  signoff run signoff/port_group.toml --only lock,design,bench,mutants --out build/ci/so_bench_port_group
+step lock signoff lock
+start bench_bulwark_fe signoff run signoff/bulwark_fe.toml --only lock,design,bench,coverage,mutants --out build/ci/so_bench_bulwark_fe
+start bench_port_group signoff run signoff/port_group.toml --only lock,design,bench,mutants --out build/ci/so_bench_port_group
 
 # ----------------------------------------------------------------------------
 # Partition through global placement, equivalence of its placed netlist
@@ -55,6 +81,18 @@ step early_bulwark_fe  signoff run signoff/bulwark_fe.toml --early build/bulwark
 # ----------------------------------------------------------------------------
 step floorplan_port_group make check-floorplan-port_group
 step floorplan_bad_inputs make check-floorplan-cases
+
+# ----------------------------------------------------------------------------
+# Own checks of targets that the sign-off command does not measure
+# ----------------------------------------------------------------------------
+step four_state        make check-four-state
+step latency           make check-latency
+step slvt_share        make check-slvt
+step gated_share       make check-gating
+step scan_port_group   make check-scan-port_group
+step checks_bad_inputs make check-bad-inputs
+
+collect
 
 echo
 for name in "${failures[@]}"; do
