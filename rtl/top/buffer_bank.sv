@@ -48,9 +48,16 @@ module buffer_bank (
   // Beat register
   // --------------------------------------------------------------------------
 
+  // The column select is held one-hot and once for every 32 bits of the
+  // beat, because a single select register drove all 1,024 multiplexer
+  // inputs through a tree of buffers too slow for the cycle.
+  localparam int SLICES = 8;
+  localparam int SLICE_WIDTH = 256 / SLICES;
+
   logic         read_q;
-  logic [1:0]   read_column_q;
+  logic [3:0]   column_select_q [SLICES];
   logic         beat_valid_q;
+  logic [255:0] selected_data;
   logic [255:0] beat_data_q;
 
   always_ff @(posedge clock) begin
@@ -63,9 +70,22 @@ module buffer_bank (
     end
   end
 
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      selected_data[slice * SLICE_WIDTH +: SLICE_WIDTH] = '0;
+      for (int column = 0; column < 4; column++) begin
+        if (column_select_q[slice][column]) begin
+          selected_data[slice * SLICE_WIDTH +: SLICE_WIDTH] |= column_data[column][slice * SLICE_WIDTH +: SLICE_WIDTH];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clock) begin
-    read_column_q <= read_pointer[7:6];
-    beat_data_q   <= column_data[read_column_q];
+    for (int slice = 0; slice < SLICES; slice++) begin
+      column_select_q[slice] <= 4'd1 << read_pointer[7:6];
+    end
+    beat_data_q <= selected_data;
   end
 
   assign beat_valid = beat_valid_q;

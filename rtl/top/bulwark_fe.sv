@@ -327,6 +327,7 @@ module bulwark_fe (
     .avoid_column          (avoid_column),
     .allocated_pointer     (allocated_pointer),
     .write_pointer         (write_pointer),
+    .decrement             (decrement),
     .release_cells         (release_cells),
     .release_drop          (cell_dropped),
     .release_drop_pointer  (commit_pointer),

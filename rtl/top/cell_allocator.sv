@@ -15,6 +15,7 @@ module cell_allocator (
   output logic [7:0]   write_pointer,
 
   // Releases
+  input  logic         decrement,
   input  logic [255:0] release_cells,
   input  logic         release_drop,
   input  logic [7:0]   release_drop_pointer,
@@ -39,7 +40,10 @@ module cell_allocator (
   logic [7:0]   new_pointer;
   logic         release_any;
 
-  assign release_any = (|release_cells) || release_drop || release_break;
+  // Every copy count decrement counts as a possible release, because the
+  // 256-way reduction of the released cells is too slow for this flag. The
+  // flag only holds the region's gate open.
+  assign release_any = decrement || release_drop || release_break;
 
   always_ff @(posedge clock) begin
     for (int entry = 0; entry < 256; entry++) begin

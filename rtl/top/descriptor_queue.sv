@@ -127,11 +127,24 @@ module descriptor_queue (
   end
 
   for (genvar link = 0; link < 2; link++) begin : g_link
-    logic written;
-    logic read;
+    logic       written;
+    logic       read;
+    logic       reserved;
+    logic [7:0] count_next;
 
-    assign written = write_now && write_link == 1'(link);
-    assign read    = read_done && issue_link_q == 1'(link);
+    assign written  = write_now && write_link == 1'(link);
+    assign read     = read_done && issue_link_q == 1'(link);
+    assign reserved = commit && commit_links[link];
+
+    // Both neighbours of the count are formed ahead, so the late read and
+    // commit decisions only select one.
+    always_comb begin
+      case ({reserved, read})
+        2'b10:   count_next = count_q[link] + 8'd1;
+        2'b01:   count_next = count_q[link] - 8'd1;
+        default: count_next = count_q[link];
+      endcase
+    end
 
     always_ff @(posedge region_clock) begin
       if (reset) begin
@@ -142,7 +155,7 @@ module descriptor_queue (
       end else begin
         head_q[link]    <= head_q[link] + 8'(read);
         tail_q[link]    <= tail_q[link] + 8'(written);
-        count_q[link]   <= count_q[link] + 8'(commit && commit_links[link]) - 8'(read);
+        count_q[link]   <= count_next;
         credits_q[link] <= credits_q[link] + 2'(credit_edge_q[link]) - 2'(read);
       end
     end

@@ -51,6 +51,9 @@ module register_map (
   logic is_reach;
   logic high_half;
   logic granted_q;
+  logic table_done_q;
+  logic finish;
+  logic done_q;
 
   assign is_group  = access_address[15:11] == 5'd0;
   assign is_reach  = access_address[15:4] == 12'h080;
@@ -64,7 +67,8 @@ module register_map (
   // lookup never sees half of a new entry.
   logic [31:0] staged_low_q;
 
-  assign table_request    = access_valid && is_group && !granted_q && !(access_write && !high_half);
+  assign table_request    = access_valid && is_group && !granted_q && !table_done_q && !done_q
+                         && !(access_write && !high_half);
   assign table_write      = access_write;
   assign table_group      = access_address[10:1];
   assign table_write_data = {access_write_data, staged_low_q};
@@ -73,17 +77,42 @@ module register_map (
     if (reset) begin
       staged_low_q <= 32'd0;
       granted_q    <= 1'b0;
+      table_done_q <= 1'b0;
     end else begin
       if (access_valid && is_group && access_write && !high_half) begin
         staged_low_q <= access_write_data;
       end
-      granted_q <= table_request && table_grant;
+      granted_q    <= table_request && table_grant;
+      table_done_q <= granted_q;
     end
   end
 
-  // A table access finishes in the cycle after its grant, which keeps the
-  // lookup's issue decision out of the register port's paths.
-  assign access_done = access_valid && (!is_group || (access_write && !high_half) || granted_q);
+  // The addressed half of the table word is registered in the cycle after
+  // the grant, while the memory output is still that of the access, because
+  // the group tables lie far from the rest of the read multiplexer.
+  logic [31:0] table_data_q;
+
+  always_ff @(posedge clock) begin
+    if (granted_q) begin
+      table_data_q <= high_half ? table_read_data[63:32] : table_read_data[31:0];
+    end
+  end
+
+  // A table access finishes two cycles after its grant, which also keeps the
+  // lookup's issue decision out of the register port's paths. Every access is
+  // reported done one cycle after it finishes, with the read data registered
+  // here, because the read sources lie far from the register port.
+  assign finish = access_valid && !done_q && (!is_group || (access_write && !high_half) || table_done_q);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      done_q <= 1'b0;
+    end else begin
+      done_q <= finish;
+    end
+  end
+
+  assign access_done = done_q;
 
   // --------------------------------------------------------------------------
   // Event counters
@@ -135,21 +164,32 @@ module register_map (
   // Read data
   // --------------------------------------------------------------------------
 
+  logic [31:0] read_data;
+  logic [31:0] read_data_q;
+
   always_comb begin
     if (is_group) begin
-      access_read_data = high_half ? table_read_data[63:32] : table_read_data[31:0];
+      read_data = table_data_q;
     end else if (is_reach) begin
-      access_read_data = reachable[access_address[3:1]][32 * high_half +: 32];
+      read_data = reachable[access_address[3:1]][32 * high_half +: 32];
     end else begin
       case (access_address)
-        CELLS_IN:        access_read_data = cells_in_q;
-        CELLS_DROPPED:   access_read_data = cells_dropped_q;
-        PROTOCOL_ERRORS: access_read_data = protocol_errors_q;
-        COPIES_OUT:      access_read_data = copies_out_q;
-        STATUS:          access_read_data = {12'd0, pending_cells, 7'd0, free_cells};
-        default:         access_read_data = 32'd0;
+        CELLS_IN:        read_data = cells_in_q;
+        CELLS_DROPPED:   read_data = cells_dropped_q;
+        PROTOCOL_ERRORS: read_data = protocol_errors_q;
+        COPIES_OUT:      read_data = copies_out_q;
+        STATUS:          read_data = {12'd0, pending_cells, 7'd0, free_cells};
+        default:         read_data = 32'd0;
       endcase
     end
   end
+
+  always_ff @(posedge clock) begin
+    if (finish) begin
+      read_data_q <= read_data;
+    end
+  end
+
+  assign access_read_data = read_data_q;
 
 endmodule
