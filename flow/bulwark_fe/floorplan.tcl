@@ -251,13 +251,13 @@ tapcell -distance 25 \
 # Each bank gate sits in the middle of its bank's logic channel, and the
 # lookup gate at the elbow, just west of the descriptor memories. They
 # are placed after the taps, because rows that hold a placed cell are not
-# cut around the macros, and moved off any tap they land on.
-proc place_gate {name x y} {
+# cut around the macros, and moved off any cell they land on.
+proc place_cell {name x y} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set inst  [$block findInst $name]
   if {$inst eq "NULL"} {
-    error "no clock gate $name"
+    error "no cell $name"
   }
   set width [[$inst getMaster] getWidth]
   foreach row [$block getRows] {
@@ -278,15 +278,15 @@ proc place_gate {name x y} {
     $inst setPlacementStatus FIRM
     return
   }
-  error "no row under clock gate $name"
+  error "no row under $name"
 }
 
 dict for {bank origin} $bank_origin {
   lassign $origin x y
-  place_gate "g_bank_gate\[$bank\].u_gate.u_icg" \
+  place_cell "g_bank_gate\[$bank\].u_gate.u_icg" \
     [expr {$x + $buffer_width + $pair_channel / 2}] [expr {$y + $buffer_height + $row_gap / 2}]
 }
-place_gate u_gate_lookup.u_icg [expr {$hub_x - $region_gap}] [expr {$hub_y + $queue_height / 2}]
+place_cell u_gate_lookup.u_icg [expr {$hub_x - $region_gap}] [expr {$hub_y + $queue_height / 2}]
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -347,6 +347,68 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 # Scan flops
 # ----------------------------------------------------------------------------
 source $::env(FLOW_DIR)/scan_swap.tcl
+
+# Registers are found by the name that synthesis gives, which may carry a suffix
+proc find_registers {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] == 0} {
+    error "no register matches $pattern"
+  }
+  return $found
+}
+
+# ----------------------------------------------------------------------------
+# Bank gate enables
+# ----------------------------------------------------------------------------
+# Each bank's enable flop is placed beside its gate, because the flop is
+# clocked at the end of the tree and the gate near its root, so the path
+# between them has the skew taken from its cycle. The flop's own inputs are
+# timed between balanced flops and can cross the die.
+foreach bank {0 1 2 3} {
+  set gate [$block findInst "g_bank_gate\[$bank\].u_gate.u_icg"]
+  lassign [$gate getLocation] gate_x gate_y
+  foreach inst [find_registers "bank_enable_q\\\[$bank\\\]*"] {
+    place_cell [$inst getName] [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Reachability input register
+# ----------------------------------------------------------------------------
+# The update bus is registered in a fence on the east edge beside its pins,
+# so the input delay of 450 ps leaves the wire to the matrix a whole cycle.
+set reach_low  $die_height
+set reach_high 0
+foreach port [get_ports {reach_*}] {
+  set box [[$block findBTerm [get_full_name $port]] getBBox]
+  set reach_low  [expr {min($reach_low, [$box yMin] / double($dbu))}]
+  set reach_high [expr {max($reach_high, [$box yMax] / double($dbu))}]
+}
+set fence_width  10.0
+set fence_height 20.0
+set fence_top    [expr {min(($reach_low + $reach_high + $fence_height) / 2, $notch_y - $halo)}]
+set fence_box [list \
+  [snap [expr {$die_width - $core_margin - $fence_width}] 0.054] \
+  [snap [expr {$fence_top - $fence_height}] 0.27] \
+  [snap [expr {$die_width - $core_margin}] 0.054] \
+  [snap $fence_top 0.27]]
+
+set reach_region [odb::dbRegion_create $block reach_input]
+$reach_region setRegionType EXCLUSIVE
+odb::dbBox_create $reach_region {*}[lmap value $fence_box {expr {int(round($value * $dbu))}}]
+set reach_group [odb::dbGroup_create $reach_region reach_input]
+foreach pattern {u_reach.ready_q* u_reach.update_q* u_reach.update_link_q* u_reach.update_row_q*} {
+  foreach inst [find_registers $pattern] {
+    $reach_group addInst $inst
+  }
+}
+puts [format "Reach input fence      %.3f %.3f %.3f %.3f um, %d flops" {*}$fence_box \
+  [llength [$reach_group getInsts]]]
 
 # ----------------------------------------------------------------------------
 # Save
