@@ -45,3 +45,22 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "mgmt_rst_n", "pg_rst_n*"]
+modes  = ["func"]
+reason = "outside reset pins, each into its own reset synchronizer here or in the partitions"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_port.request_q", "u_register_port.done_q"]
+reason = "four-phase request and done levels of the register port"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.hold_write_q", "u_register_port.hold_address_q", "u_register_port.hold_data_q", "u_register_port.core_read_data_q"]
+reason = "request and read data held stable while the synchronized request or done level is up"
