@@ -4,7 +4,7 @@
 // ============================================================================
 
 module port_group #(
-  parameter int FIFO_DEPTH = 12
+  parameter int FIFO_DEPTH = 11
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
