@@ -26,4 +26,7 @@ Bulwark-FE Integration Notes        hand-off views, clocks and resets at the
                                     scan, timing views
 Bulwark-FE Design Review            review findings, their fixes and the
                                     tests that cover them
+Bulwark-FE Project Checks           the project's own checks beside the
+                                    sign-off command, their inputs, limits
+                                    and bad inputs
 ==================================  ==========================================

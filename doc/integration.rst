@@ -39,6 +39,10 @@ The kit's SRAM macros come with one timing model for a typical corner only,
 so every figure of these views on a path into or out of a macro is an
 estimate at the slow and fast corners.
 
+The partition's GDS, LEF and Liberty have been written from routed run D,
+which was built with ``FIFO_DEPTH`` 12, and will be written again from the
+partition at depth 11. The top's views have not been written yet.
+
 2 Clocks and resets at the boundary
 ===================================
 
@@ -74,13 +78,18 @@ Interface, section 10.
 3 PLL in the notch
 ==================
 
-The outline is an L whose bounding box is planned at 440 x 352 um. The
-northeast quarter, planned at 220 x 176 um, is left free for the fabric PLL
-and the clock hub. The slice places no cell, wire or supply strap in the
-notch, and its abstract has no obstruction there on any layer. ``core_clk``
-is a pin at the inner corner of the notch, planned at (220, 176) um from the
-box's lower left corner, so that the PLL output reaches it over a short wire.
-The box is fixed at RTL freeze, and the figures here are replaced then.
+The outline is an L whose bounding box in placement run F is
+558.576 x 447.120 um (1.25:1). The notch takes the northeast quarter, at
+x > 279.072 um and y > 222.480 um from the box's lower left corner, and is
+left free for the fabric PLL and the clock hub. The slice places no cell,
+wire or supply strap in the notch, and its abstract has no obstruction there
+on any layer. ``core_clk`` is a pin about 1 um south and west of the notch's
+inner corner, so that the PLL output reaches it over a short wire.
+
+These figures replace the first estimate of 440 x 352 um. They were taken
+with the partition at ``FIFO_DEPTH`` 12, and the box will shrink slightly
+with the partition at 11. RTL freeze has not been declared, so the box is
+not fixed yet.
 
 4 Abstract
 ==========
@@ -92,8 +101,9 @@ free. The GDS holds nothing in the notch. Signal pins stand on the edges
 listed in the Bulwark-FE Interface, section 1, with ``core_clk`` inside the
 box at the notch's inner corner.
 
-The partition's LEF is a plain rectangle, planned at 87 x 87 um, with
-obstructions on M1 to M5. Its core pins are on the north edge and its link
+The partition's LEF is a plain rectangle with obstructions on M1 to M5. It
+measures about 94.4 x 94.5 um at ``FIFO_DEPTH`` 12 (run D) and is planned to
+shrink slightly at depth 11. Its core pins are on the north edge and its link
 and pg_clk pins on the lower half of the west edge. Every instance is placed
 in R0 or MX, because the kit's cells cannot be turned by 90 degrees.
 
@@ -113,24 +123,30 @@ section 9.7. The drop of the bumps and the package is outside this budget.
 6 Scan
 ======
 
-The scan ports are listed in the following table. Chains are stitched by
-location after the first global placement, and until then ``scan_out`` is
-tied low.
+Each level has ten scan chains. The scan ports of the slice are listed in the
+following table, with p from 0 to 3 for ``u_port_group0`` to
+``u_port_group3``.
 
-=====================  ======  =================================================
-Port                   Width   Use
-=====================  ======  =================================================
-scan_en                1       shift enable, holds every clock gate open
-scan_in[7:0]           8       top chains, separated by clock domain
-scan_in[8p+15:8p+8]    8       chains of partition p, chains 0 to 6 on core_clk
-                               and chain 7 on pg_clk
-scan_out[39:0]         40      chain outputs, numbered as ``scan_in``
-=====================  ======  =================================================
+=======================  ======  ==============================================
+Port                     Width   Use
+=======================  ======  ==============================================
+scan_en                  1       shift enable, holds every clock gate open
+scan_in[8:0]             9       top chains 0 to 8, on core_clk
+scan_in[9]               1       top chain 9, on mgmt_clk
+scan_in[10p+18:10p+10]   9       chains 0 to 8 of partition p, on core_clk
+scan_in[10p+19]          1       chain 9 of partition p, on its pg_clk
+scan_out[49:0]           50      chain outputs, numbered as ``scan_in``
+=======================  ======  ==============================================
 
-The shift mode is given in the Bulwark-FE Specification, section 2.2. About
-36,600 flops are planned over the 40 chains, about 920 in each, which takes
-about 9.2 us per load. Capture uses the functional clocks, and its timing is
-that of the func mode.
+Chains are stitched by location after global placement. The partition's
+scan pins are on its north edge with its other core pins. The top's own
+chain ports are placed after stitching, on whichever edge lies nearest their
+chain ends, so they may stand on any edge of the L.
+
+The shift mode is given in the Bulwark-FE Specification, section 2.2. The
+top's chains hold at most 912 flops (placement run F) and the partition's at
+most 922 (run D, the pg_clk chain), so a load takes about 9.2 us at 100 MHz.
+Capture uses the functional clocks, and its timing is that of the func mode.
 
 7 Timing views
 ==============

@@ -47,16 +47,30 @@ mgmt_wdata       in   32     mgmt_clk      east         write data
 mgmt_ack         out  1      mgmt_clk      east         acknowledge
 mgmt_rdata       out  32     mgmt_clk      east         read data
 scan_en          in   1                    any          scan shift enable
-scan_in          in   40                   any          chains 0 to 7 top, 8 + 8p to 15 + 8p
-                                                        partition p
-scan_out         out  40                   any          chain outputs, tied low until the chains
-                                                        are stitched
+scan_in          in   50                   any          chain inputs, numbered as in the
+                                                        following table
+scan_out         out  50                   any          chain outputs, numbered as ``scan_in``
 ===============  ===  =====  ============  ===========  =============================================
 
 The pg_clkN and pg_rst_nN pins of port groups 0 and 1 are on the west edge
 and those of port groups 2 and 3 on the south edge, beside their partition.
 Every output on core_clk, pg_clkN and mgmt_clk leaves a register. Port
 budgets are given in the Bulwark-FE Specification, section 9.6.
+
+Each level has ten scan chains, and the bits of ``scan_in`` and ``scan_out``
+are assigned to them as the following table shows, with p from 0 to 3 for
+``u_port_group0`` to ``u_port_group3``. The top's own chain ports are placed
+after the chains are stitched, on whichever edge lies nearest their chain
+ends.
+
+==================  =====================  ==============================
+Bits                Chains                 Clock
+==================  =====================  ==============================
+0 to 8              top, 0 to 8            core_clk
+9                   top, 9                 mgmt_clk
+10p+10 to 10p+18    partition p, 0 to 8    core_clk
+10p+19              partition p, 9         pg_clk of partition p
+==================  =====================  ==============================
 
 2 Cell format
 =============
@@ -99,8 +113,8 @@ buffer cell it can cover again (Bulwark-FE Specification, section 3.3). The
 crossbar never holds more than 8 credits.
 
 A cell that breaks the beat rule is dropped whole and counted in
-PROTOCOL_ERRORS, and the credit it spent is returned again. The intake counts
-the following events, each once.
+PROTOCOL_ERRORS, and the credit it spent is returned again. Each of the
+following events adds one to PROTOCOL_ERRORS.
 
 ===========================================  =================================
 Event                                        Outcome
@@ -113,8 +127,10 @@ is in progress                               error
 no cell is in progress                       credit spent or returned
 ===========================================  =================================
 
-After a gap, the remaining beats of a dropped cell count as stray beats. A
-cell sent without a credit is outside this specification.
+A break counts once, whether it comes from a gap or from an early
+``xbar_sop``. After a gap, each remaining beat of the dropped cell is a stray
+beat and counts once. A cell sent without a credit is outside this
+specification.
 
 4 Links
 =======
@@ -176,6 +192,13 @@ new request may start once ``mgmt_ack`` is low.
 With core_clk running and the core domain out of reset, every request is
 acknowledged within 16 mgmt_clk cycles. Every register is in the core domain.
 A request waits, unacknowledged, while the core domain is in reset.
+``mgmt_rdata`` is undefined after a write.
+
+Inside the core domain the register map registers its read data, so an
+access is done one core cycle after the register is read. A group-table
+access is granted in a cycle without a lookup and is done three core cycles
+after its grant. These cycles count against the 16 mgmt_clk cycles above,
+which hold for every access.
 
 7 Register map
 ==============
@@ -210,6 +233,11 @@ and its own data to entry g in one SRAM write. The holding register is shared
 by all entries and is cleared by a core reset, so an entry is written by its
 low half followed by its high half. The group table is not cleared by any
 reset, and every group the crossbar sends must be written after power-up.
+
+The free cells of STATUS are the buffer cells that hold no cell. Cells
+reserved for crossbar credits not yet used are not subtracted, so an idle
+slice reads 256 free cells. The pending-queue occupancy counts the cells
+whose beat 0 has arrived and that have not yet been split.
 
 The four counters wrap at 32 bits and are cleared by a core reset and by a
 write of 1 to CONTROL bit 0, which reads back as 0. COPIES_OUT includes
@@ -260,14 +288,14 @@ link1_sop        out  1      pg_clk    as ``linkN_sop``
 link1_ready      out  1      pg_clk    as ``linkN_ready``
 link1_credit     in   1      pg_clk    as ``linkN_credit``
 scan_en          in   1                scan shift enable
-scan_in          in   8                chains 0 to 6 core_clk, chain 7
+scan_in          in   10               chains 0 to 8 core_clk, chain 9
                                        pg_clk
-scan_out         out  8                chain outputs, tied low until the
-                                       chains are stitched
+scan_out         out  10               chain outputs, numbered as
+                                       ``scan_in``
 ===============  ===  =====  ========  =======================================
 
 The partition has one parameter, ``FIFO_DEPTH``, which every instance takes
-at its default.
+at its default of 11.
 
 9 Top and partition protocol
 ============================
@@ -281,9 +309,9 @@ own core reset ends, the partition returns two credits per link as pulses on
 is freed. It sends pulses only while ``core_ready`` is high, and a pulse that
 falls due while ``core_ready`` is low is held until it is high. The pump
 sends a descriptor with ``desc_valid`` only while it holds a credit of that
-link. ``desc_wake`` is high in the cycle before ``desc_valid`` and in every
-cycle of it, so that the partition's gate is open when the descriptor
-arrives.
+link. ``desc_wake`` comes from a flop and is high in the cycle before
+``desc_valid`` and in every cycle of it, so that the partition's gate is open
+when the descriptor arrives.
 
 9.2 Fetches and beats
 ---------------------
@@ -291,10 +319,11 @@ arrives.
 The partition raises ``fetch_valid`` with ``fetch_link``, ``fetch_pointer``
 and ``fetch_discard`` and holds them until ``fetch_accept``, a one-cycle
 pulse that comes at most once per four cycles, in the partition's own slot.
-For a fetch without the discard flag, beat 0 arrives with ``beat_valid``
-exactly four cycles after ``fetch_accept``, and beats 1 to 3 follow in the
-next three cycles. A discard fetch is accepted in the same way, and no beats
-follow. Beat 0 arrives unmodified, and the partition replaces its bits 63:0
+For a fetch without the discard flag, beat k arrives with ``beat_valid``
+exactly 4 + k cycles after ``fetch_accept``. After the macro read each beat
+passes the bank's output register, the rotator register and one more
+register on the read path. A discard fetch is accepted in the same way, and
+no beats follow. Beat 0 arrives unmodified, and the partition replaces its bits 63:0
 with the descriptor's sub-bitmap. The partition keeps its gate open while it
 has an accepted fetch whose beats have not all arrived.
 
@@ -402,17 +431,21 @@ and split                later one stands.
 REACH read and update    The read samples the row in one core cycle between
                          the request and the acknowledge, and an update
                          written in that cycle is not seen.
-Counter read and         The read samples the counter in one core cycle
-increment                between the request and the acknowledge, and returns
-                         the value before that cycle's increment.
-Counter clear and        The clear wins, and an event in the cycle of the
-increment                clear is not counted.
+Counter read and         Each event is registered before it is added, so it
+increment                reaches its counter two core cycles after it occurs.
+                         The read samples the counter in one core cycle
+                         between the request and the acknowledge and includes
+                         the events up to two cycles before that cycle.
+Counter clear and        The clear wins over an increment in the same cycle,
+increment                so an event that occurs in the cycle before the
+                         clear is not counted. Later events are counted.
 Buffer writer and        Never in one macro. The writer's cell is taken from a
 sharing reader           column other than the one read in the window that
                          shares its bank, and no window is cancelled.
-Descriptor write and     The write goes first, and the pump reads in the next
-pump read                cycle. An entry is visible to the pump from the cycle
-                         after its write.
+Descriptor write and     The write takes the SRAM port, and the pump tries its
+pump read                read again later. The pump tries at most one read
+                         every other cycle. An entry is visible to the pump
+                         from the cycle after its write.
 Copy count set and       At most one of each per cycle, never on the same cell.
 decrement
 Crossbar credit and      Independent. A credit pulse and a beat may share any

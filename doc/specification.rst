@@ -37,9 +37,12 @@ Intake                          one 128-byte cell per four core cycles
 Links                           8, each 128 bits at 781.25 MHz (100 Gb/s)
 Groups                          1,024, each a 64-bit destination bitmap
 Cell buffer                     256 cells
-Intake to first descriptor      9 core cycles or fewer
-Placed cells                    about 117,000 (planned), in four partitions
-                                and the top
+Intake to first descriptor      5 core cycles measured, limit 9
+Crossing FIFO depth             11 entries
+Synthesized cells               35,989 in the top, 22,046 in each partition
+                                (section 9.3)
+Bounding box                    558.576 x 447.120 um, not yet fixed
+                                (section 8.1)
 SRAM macros                     24
 ==============================  ==============================================
 
@@ -118,7 +121,9 @@ Crossing FIFO data              core to pg   flop storage written on core_clk,
 FIFO write and read pointers    both         cyclic Gray code through
                                              ``sync_bit``, two flops per bit
 Link path reset                 both         ``sync_bit`` on the other
-                                             domain's synchronized reset
+                                             domain's reset and on its path
+                                             reset, in a handshake
+                                             (section 4.4)
 Register request and done       mgmt and     ``sync_bit`` on a level, four-
                                 core         phase handshake
 Register address, write and     mgmt and     held stable by the handshake
@@ -214,6 +219,13 @@ returning credits with up to 64 free cells left, all in one column. A cell
 whose bitmap has no reachable destination is freed at once and counted in
 CELLS_DROPPED.
 
+A cell takes its pointer at E3 only if beats 0 to 2 arrived without a break.
+A cell that breaks earlier takes no pointer, and its beats are dropped from
+the delay line before they reach the buffer. A cell that breaks at beat 3
+already holds a pointer, which is freed at E4. Its beats 0 to 2 are still
+written, into a cell that no descriptor names, and no later allocation can
+take that cell before those writes end.
+
 3.4 Split
 ---------
 
@@ -240,10 +252,20 @@ reaches zero. Window ends of different partitions fall in different slots, so
 at most one decrement and one set happen in a cycle, and never on the same
 cell.
 
-A descriptor holds the cell pointer (bits 7:0), the link's sub-bitmap (bits
-71:8) and an even parity bit over both (bit 127), which an RTL assertion
-checks on every read. Descriptor writes have priority over pump reads on the
-same SRAM, and a pump read that loses waits for the next cycle. A written
+The fields of a descriptor entry are listed in the following table. An RTL
+assertion checks the parity on every read.
+
+=========  ================================================================
+Bits       Field
+=========  ================================================================
+7:0        cell pointer
+71:8       sub-bitmap of the link
+126:72     zero
+127        even parity over bits 126:0
+=========  ================================================================
+
+The pump tries at most one read every other cycle. A descriptor write takes
+the SRAM port, and a pump read that meets a write is tried again. A written
 entry is visible to the pump from the cycle after its write. Each pump pushes
 a descriptor to its partition only while it holds one of that link's two
 descriptor credits.
@@ -260,9 +282,11 @@ scheduler, the fetch port to the top, the header rewrite and the write side
 of two crossing FIFOs.
 
 The scheduler requests a fetch for a link when the link's prefetch holds a
-descriptor and its FIFO has room for four beats, counting beats in flight
-against the synchronized read pointer. When both links can go, the window
-goes to the link whose FIFO holds fewer beats. A fetch with the discard flag
+descriptor and its FIFO has room for four beats. Room is counted from the
+beats in the FIFO, taken from the synchronized read pointer, plus the beats
+in flight, which are those of the held request and of accepted fetches not
+yet written. When both links can go, the window goes to the link with fewer
+beats by this count, and a tie alternates. A fetch with the discard flag
 reads nothing and only decrements the copy count. The core side discards a
 link's descriptors in this way while that link's path is in reset. The header
 rewrite replaces bytes 0 to 7 of beat 0 with the descriptor's sub-bitmap
@@ -273,8 +297,8 @@ before the beat is written into the FIFO.
 
 Each crossing FIFO holds ``FIFO_DEPTH`` entries of a 256-bit beat and a start
 flag. The depth is the sizing parameter of the partition, accepted from 6 to
-12. It is set to the smallest value at which the workload run sustains 100
-Gb/s on every link (section 9.2), and is 12 until then.
+12, and is set to the smallest value at which the workload run sustains 100
+Gb/s on every link. That value is 11 (section 9.2).
 
 4.3 Link side
 -------------
@@ -291,15 +315,21 @@ is output.
 4.4 Link path reset
 -------------------
 
-Each crossing FIFO and its link are reset as one unit, the link path. Each
-side's reset is its own domain's synchronized reset ORed with the other
-domain's reset passed through a ``sync_bit``. Both pointers restart from
-zero. A short reset on either side is held until the other side has entered
-its path reset, so that neither side samples the other's pointer before it is
-cleared. ``linkN_ready`` stays low until both sides are out of reset. The
-credit counter is outside the path and is cleared only by ``pg_rst_n``. A
-cell cut by a path reset leaves the link with fewer than eight words, and no
-complete cell may leave a link with a word that was not written for it.
+Each crossing FIFO and its link are reset as one unit, the link path, and
+the two link paths of a partition share one path reset. A reset of either
+domain puts both sides in path reset, and both pointers restart from zero.
+Each side holds its path reset until it has seen the other side in path
+reset, through a ``sync_bit`` in each direction. This handshake keeps a short
+reset on one side from ending before the other side's pointer is cleared, so
+the pointers cannot come out of step. ``linkN_ready`` stays low until both
+sides are out of path reset.
+
+The core side takes the discard selection, the room accounting and the drop
+of fetches still due from one registered path reset signal, so they change in
+the same cycle. The credit counter is outside the path and is cleared only by
+``pg_rst_n``. A cell cut by a path reset leaves the link with fewer than
+eight words, and no complete cell may leave a link with a word that was not
+written for it.
 
 5 Buffer and its schedule
 =========================
@@ -342,8 +372,9 @@ The writer writes beat k into bank k at E(4+k), so it shares each bank with
 exactly one partition for the whole cell, the one whose window starts at E4.
 That window is committed at E3, and the allocator then takes the new cell
 from a column other than the one being read. Of the allowed columns it takes
-the one with the most free cells, which keeps the columns level for the
-credit rule. A read and a write therefore never meet in one macro.
+the one with the most free cells, and a tie goes to the lower column. This
+keeps the columns level for the credit rule. A read and a write therefore
+never meet in one macro.
 
 The shortest path from a descriptor write to the read of the cell's beat 3 is
 longer than the three cycles between the descriptor write and the write of
@@ -397,9 +428,13 @@ Each gate must see core_clk 200 to 260 ps after the pin, and all nine
 arrivals lie within 25 ps of each other. Every core_clk flop sits behind a
 gate except the crossbar port register, the reachability input register, the
 register-port crossing registers, the edge registers that receive unannounced
-transfers from other regions, and the enable flops. These are about 400 of
-the planned 34,000 core_clk flops, so about 99% sit behind a gate against the
-required 90%. The SRAM clock pins hang on their region's gated tree.
+transfers from other regions, and the enable flops, together with the reset
+synchronizers, busy flag and path reset flops of each partition. The
+gated-flops check counts 36,423 of 36,850 core_clk flops behind a gate
+(98.8%, limit 90%), with 391 ungated flops in the top and 9 in each
+partition. It was run on the placed netlist of top placement run F with four
+copies of the partition's placed netlist of run D (``FIFO_DEPTH`` 12). The SRAM
+clock pins hang on their region's gated tree.
 
 7.2 Gate enable rule
 --------------------
@@ -420,9 +455,9 @@ Lookup and split       core reset held until the initial crossbar credits are
                        not empty, a pump credit outstanding, a copy count
                        decrement due, a register request pending, a fetch
                        request or descriptor credit in an edge register
-Partition core side    core reset, ``desc_wake``, busy, each link's path
-                       reset synchronized to core_clk and held until the core
-                       side has been clocked in reset
+Partition core side    core reset, ``desc_wake``, busy, the core side's path
+                       reset, which is held until the link side has been seen
+                       in path reset (section 4.4)
 =====================  =======================================================
 
 A transfer whose sender cannot announce it a cycle ahead is captured by an
@@ -441,6 +476,27 @@ the partitions' measured latency, planned at 450 to 500 ps at every sink.
 Each pg_clkN enters beside its partition and must reach its sinks within
 350 ps with at most 80 ps of skew. mgmt_clk serves only the register port.
 
+The partition's regional gate takes core_clk straight from the pin, and the
+ungated flops of the partition sit on a separate branch that is delayed to
+match the gated sinks. The clock figures of the routed partition (run D,
+``FIFO_DEPTH`` 12) at the slow corner are listed in the following table, counted
+from the partition's own clock pins.
+
+==============================  ==========
+Figure                          SS
+==============================  ==========
+core_clk pin to regional gate   15 ps
+core_clk sinks, mean            220 ps
+core_clk skew                   17 ps
+pg_clk sinks, mean              154 ps
+pg_clk skew                     9 ps
+==============================  ==========
+
+The top places each partition's gate at the trunk's common arrival, so it
+drives the partition's core_clk pin 15 ps earlier. The top's clock tree has
+no recorded run yet, so the trunk arrivals and the slice's insertion delay
+and skew are still planned figures.
+
 8 Floorplan
 ===========
 
@@ -452,8 +508,13 @@ quarter left free for the PLL and clock hub. The database die is the bounding
 box, because the tools and the sign-off figures take a rectangle. The notch
 carries placement and routing blockages on every layer, and the power grid
 stops at its edge. ``core_clk`` is a pin at the notch's inner corner, inside
-the box. The planned box is 440 x 352 um (section 9.4). It is replaced by the
-figure from the first placement and fixed at RTL freeze.
+the box.
+
+The box of placement run F is 558.576 x 447.120 um (1.25:1), with the notch
+at x > 279.072 um and y > 222.480 um. It replaces the first estimate of
+440 x 352 um (section 9.4). It was built around the partition at
+``FIFO_DEPTH`` 12 and will shrink slightly with the partition at 11. RTL freeze has not been
+declared, so the box is not fixed yet.
 
 8.2 Regions
 -----------
@@ -512,7 +573,8 @@ sites on a 50 um pitch per rail, which are the sources of the drop analysis.
 The first descriptor is written at E5 without contention, and the last
 descriptor of a cell at E6. Against the limit of 9 cycles this leaves four
 cycles, which are held for wire pipelining between the north strip and the
-hub if placement needs it.
+hub if placement needs it. The descriptor latency check measures 5 core
+cycles on the RTL in the idle case, with the lookup gate closed at E0.
 
 9.2 Throughput and FIFO depth
 -----------------------------
@@ -535,14 +597,27 @@ Total                                            17.1
 ===============================================  ========
 
 L / 2.56 ns is 6.7, so a depth of 11 covers the loop and 12 leaves one stage
-of margin. Depth 8 needs L below 10.24 ns. The planned figures are checked by
-the workload run at the chosen depth and by one workload run at one depth
-below it.
+of margin. Depth 8 needs L below 10.24 ns. The workload run was made at three
+depths, with the results in the following table (run record Crossing FIFO
+Depth Runs).
+
+=====  ==========================  ============
+Depth  Lowest link, workload run   Testbench
+=====  ==========================  ============
+10     95.99 Gb/s                  fails
+11     100.00 Gb/s                 passes
+12     100.00 Gb/s                 passes
+=====  ==========================  ============
+
+``FIFO_DEPTH`` is therefore 11, which saves 514 flops in each partition
+against 12. At depth 11 the workload run gives 256.00 Gb/s of intake and
+100.00 Gb/s on the slowest link. Depths 6 to 9 were not run.
 
 9.3 Size
 --------
 
-The flops of the top are estimated by unit in the following table.
+Before synthesis the flops of the top were estimated by unit, as the
+following table shows.
 
 ==========================================================  ==========
 Unit                                                        Flops
@@ -561,34 +636,55 @@ Total                                                       6,600
 ==========================================================  ==========
 
 With the rotator and bank multiplexers (about 5,000 cells) and the split's
-selection logic, the top is planned at about 21,000 cells. The partition is
-planned at about 7,500 flops and 24,000 cells at a depth of 12. Of these, the
-FIFO storage takes 2 x 12 x 257 flops, and each step of depth adds or removes
-about 900 cells, so depth 8 gives about 20,400. Both levels are counted at
-the first synthesis, and the planned figures are then replaced.
+selection logic, the top was planned at about 21,000 cells against the
+18,000 of the requirements, and the partition at about 7,500 flops and
+24,000 cells at a depth of 12 against 21,000 (Bulwark-FE Design Review, R7
+and R9). The FIFO storage takes 2 x ``FIFO_DEPTH`` x 257 flops.
 
-The planned totals are listed in the following table.
+Synthesis at the slow corner with the project's scripts replaces these
+estimates. The counts are compared with the plan in the following table.
 
-======================  ===========  ===========  ===========
-Level                   Flops        Cells        Status
-======================  ===========  ===========  ===========
-``bulwark_fe`` own      6,600        21,000       planned
-``port_group`` (each)   7,500        24,000       planned
-Slice, placed           36,600       117,000      planned
-Unique logic            14,100       45,000       planned
-======================  ===========  ===========  ===========
+===============================  ===========  ===========  ========  ====================
+Level and figure                 Requirement  Plan         Measured  Run
+===============================  ===========  ===========  ========  ====================
+``bulwark_fe`` cells             18,000       21,000       35,989    placement run F
+``bulwark_fe`` flops                          6,600        8,296     placement run F
+``port_group`` cells, depth 12   21,000       24,000       23,489    partition run D
+``port_group`` flops, depth 12                7,500        8,085     partition run D
+``port_group`` cells, depth 11                             22,046    synthesis at depth 11
+``port_group`` flops, depth 11                             7,571     synthesis at depth 11
+Unique logic, cells              39,000       45,000       58,035    top and depth 11
+Slice at placement, cells        100,000      117,000      152,947   placement run F with
+                                                                     run D
+===============================  ===========  ===========  ========  ====================
+
+The top is larger than planned mainly because about 8,000 of its cells are
+inverters after flops. The kit's flops have only an inverted output, and
+synthesis keeps the polarity of every register, so most flops of the top
+drive an inverter. The top also holds about 1,700 more flops than the
+estimate. The counts are those of the design as written, with no logic added
+or removed to meet the estimates. The slice count at placement is that of the
+SLVT check, with the partition's placed netlist counted four times, before
+the clock trees and hold repair. After those steps the partition holds 31,277
+placed cells at depth 12 (run D).
 
 9.4 Area and outline
 --------------------
 
 A scan flop (SDFHx1) takes 0.36 um^2 and other cells average about
-0.10 um^2, which puts a partition at about 4,400 um^2 of cells. At 58%
-utilization the partition outline is about 7,600 um^2, planned as
-87 x 87 um. The macros take 33,300 um^2, of which the 16 buffer macros
-(33.25 x 46.8 um each) take 24,900.
+0.10 um^2, which put a partition at about 4,400 um^2 of cells. At 58%
+utilization the partition outline was planned as 87 x 87 um. The macros take
+33,300 um^2, of which the 16 buffer macros (33.25 x 46.8 um each) take
+24,900.
 
-The box follows from the stack of regions along each leg, as the following
-table shows for the planned figures.
+The partition's outline is sized by the floorplan so that the core is at 58%
+of the synthesized area with scan flops. At depth 12 this gave 94.4 x 94.5 um,
+and the routed partition holds 31,277 cells at 65.2% utilization after repair
+and hold buffers (run D). At depth 11 the outline is planned to shrink
+slightly.
+
+The box follows from the stack of regions along each leg. The following table
+gives the first estimate, made with the planned 87 um partition.
 
 =========================================  ==============  ================
 Item                                       West leg        South leg
@@ -603,9 +699,12 @@ North strip (group SRAMs 42 um tall)       54
 Total                                      352             440
 =========================================  ==============  ================
 
-The planned box is filled with little margin on either leg. Each micron added
-to the side of a partition adds two microns to the west leg and three to the
-south leg, and the box then grows at 1.25:1. The top's own cells take only a
+Each micron added to the side of a partition adds two microns to the west
+leg and three to the south leg, and the box then grows at 1.25:1. The
+floorplan derives the box from the same stacks, with the partition and macros
+at their built sizes and its own margins around regions and at the edges.
+With the depth-12 partition this gave the 558.576 x 447.120 um box of
+placement run F (section 8.1). The top's own cells take only a
 few percent of the area left after the partitions and macros, because the
 outline is set by the macro and partition stacks and by the wide buses around
 the notch, not by the top's logic.
@@ -666,15 +765,22 @@ from the workload run's activity. At 156 mW the slice draws about
 
 The drop limit of 3% per rail is shared between the levels, because a
 partition's drop adds to the top's drop at its supply pins. A partition is
-about 87 um across and takes its supply on its own M5 straps directly below
+about 94 um across and takes its supply on its own M5 straps directly below
 the top's mesh, so it is given 0.5% (3.5 mV at 0.7 V). The top takes 2.5%
 (17.5 mV at 0.7 V).
+
+The sign-off of partition run D reports 10.6 mW and a static drop of 0.147%
+(1.03 mV), within the partition's share. The top's drop has not been
+analysed yet, and the logic power of the workload run's activity has not
+been taken into the figures above.
 
 9.8 Cell mix
 ------------
 
 SLVT cells may make up at most 28% of the cells at each level, which holds
-the die leakage budget.
+the die leakage budget. The SLVT check counts 0.8% of the slice's cells at
+placement, 2.6% of the top's own cells and 0.1% of the partition's. It was
+run on the placed netlists of top placement run F and partition run D.
 
 10 Verification and sign-off
 ============================
@@ -774,6 +880,39 @@ Reset simulation                   a short four-state simulation in which no
                                    control output is unknown after reset
 =================================  ==========================================
 
-The first placement's congestion map and the cell counts of the first
-synthesis are recorded with the runs. The measured figures replace the
-planned ones in section 9 as they are obtained.
+10.4 Results
+------------
+
+The figures measured so far are listed in the following table. RTL runs use
+``FIFO_DEPTH`` 11. Layout figures come from top placement run F and from
+partition run D, which was built at depth 12.
+
+==============================  ============  ===================  ===========================
+Target                          Limit         Measured             Run
+==============================  ============  ===================  ===========================
+Intake (``intake_gbps``)        256 Gb/s      256.00 Gb/s          workload, RTL
+Slowest link (``link_gbps``)    100 Gb/s      100.00 Gb/s          workload, RTL
+Testbench runs                  all pass      11 of 11 pass        every run, RTL
+Intake to first descriptor      9 cycles      5 cycles             descriptor latency, RTL
+Gated core_clk flops            90% or more   98.8%                gated flops, F with D
+SLVT share of the slice         28%           0.8%                 cell mix, F with D
+Partition core_clk sinks        600 ps        220 ps from the      partition run D, SS
+                                              partition pin
+Partition core_clk skew         100 ps        17 ps                partition run D, SS
+pg_clk sinks                    350 ps        154 ps               partition run D, SS
+pg_clk skew                     80 ps         9 ps                 partition run D, SS
+Partition static IR drop        0.5%          0.147%               partition run D
+Reset simulation                no unknown    none unknown         RTL, and netlists of F
+                                                                   with D
+Scan shift                      every chain   all 10 chains of     netlists of F and D
+                                              each level pass
+==============================  ============  ===================  ===========================
+
+The sign-off of partition run D passed 24 checks, among them placement,
+routing, DRC, LVS, timing and IR drop, although its DRC deck covered only 36
+of the die's 100 windows. It failed three checks that do not come from the
+layout, which are the listing of the crossing schemes, the mutant score of
+the testbench and the first row of the run record. The early sign-off on the
+DEF of placement run F gave SIGNOFF PARTIAL with no failure. The top's clock
+tree, routing, trunk report, flat timing, IR drop and sign-off have no
+recorded run yet, and neither has the partition at depth 11.
