@@ -1,0 +1,39 @@
+..
+   ===========================================================================
+   README.rst
+   Table of layout runs of both levels
+   ===========================================================================
+
+==========
+Run Table
+==========
+
+Every layout run that decided something is listed in the following table,
+with the record that gives its paths, cause and fix: partition routing
+runs are in port_group Clock Tree and Routing Runs, and top placement runs in
+bulwark_fe Placement Runs. Slack is the worst at
+the slow corner (setup) and the fast corner (hold) in ps; placement runs use
+ideal clocks and estimated wires, and routed runs the sign-off command's
+extracted figures. Overflow is that of the global route and DRC the router's
+violations. Area is the standard-cell area in um2, or the synthesized cell
+count where marked.
+
+==========  ===  ==========  ========  ========  ======  ========  ===  ================  ======================
+Level       Run  Stage       WNS       TNS       Hold    Overflow  DRC  Area              Record
+==========  ===  ==========  ========  ========  ======  ========  ===  ================  ======================
+port_group  P1   placement   +124.4    0         \-      0         \-   4,350 (synth)     (first placement)
+port_group  A    route       \-        \-        \-      0         57   \-                partition routing runs
+port_group  B    sign-off    +153.6    0         +7.3    0         0    \-                partition routing runs
+port_group  C    sign-off    +104.4    0         +15.2   0         0    5,514             partition routing runs
+port_group  D    sign-off    +118.6    0         +17.0   0         0    5,521             partition routing runs
+bulwark_fe  A    placement   -66.2     -295.9    \-      0         \-   35,603 cells      top placement runs 
+bulwark_fe  B    placement   -64.4     -155.7    \-      0         \-   36,060 cells      top placement runs 
+bulwark_fe  C    placement   -106.6    -106.6    \-      0         \-   35,729 cells      top placement runs 
+bulwark_fe  D    placement   -34.5     -73.3     \-      0         \-   35,729 cells      top placement runs 
+bulwark_fe  E    placement   +43.6     0         \-      0         \-   35,989 cells      top placement runs 
+bulwark_fe  F    placement   +53.7     0         \-      0         \-   35,989 cells      top placement runs 
+==========  ===  ==========  ========  ========  ======  ========  ===  ================  ======================
+
+Runs P1 and A to D of the partition used FIFO_DEPTH 12. The depth was then
+set to 11 by the workload runs recorded in Crossing FIFO Depth Runs, and the partition's later
+runs are listed below as they are made.
