@@ -33,10 +33,18 @@ module bulwark_fe_tb;
   localparam logic [15:0] CONTROL         = 16'h0910;
   localparam logic [15:0] STATUS          = 16'h0911;
 
-  // pg_clk periods as fractions of 1.28 ns. The slowest runs at exactly the
-  // nominal rate, so no link can pass 100 Gb/s by a fast clock.
-  localparam real PG_SCALE [4] = '{1.0000, 0.99945, 0.99898, 0.99977};
+  // Every pg_clk runs at exactly 1.28 ns, because the power check takes the
+  // workload's activity at the nominal rates. Distinct phases keep the
+  // crossings from seeing one fixed alignment.
+  localparam real PG_PERIOD    = 1.28;
   localparam real PG_PHASE [4] = '{0.11, 0.37, 0.59, 0.83};
+
+  // Clock edges from a reset release to the rise of each ready output
+  localparam int CORE_READY_EDGES  = 3;
+  localparam int CORE_PATH_EDGES   = 6;
+  localparam int PG_RESET_EDGES    = 2;
+  localparam int PG_PATH_EDGES     = 3;
+  localparam int LINK_READY_EDGES  = 3;
 
   // ==========================================================================
   // Ports of the design
@@ -88,6 +96,7 @@ module bulwark_fe_tb;
   logic [7:0]   early        = '0;
   int           unspent [8];
   longint       core_cycles  = 0;
+  longint       pg_edges [4] = '{0, 0, 0, 0};
   int unsigned  next_tag     = 32'h0000_1000;
   logic [63:0]  cells_in_ring [64];
   string        step         = "power-up";
@@ -135,7 +144,7 @@ module bulwark_fe_tb;
       forever begin
         #(edge_time - $realtime);
         pg_clk[p] = ~pg_clk[p];
-        edge_time += 0.5 * 1.28 * PG_SCALE[p] * period_ns;
+        edge_time += 0.5 * PG_PERIOD * period_ns;
       end
     end
   end
@@ -148,6 +157,12 @@ module bulwark_fe_tb;
       #(edge_time - $realtime);
       mgmt_clk = ~mgmt_clk;
       edge_time += 5.0 * period_ns;
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_pg_count
+    always @(posedge pg_clk[p]) begin
+      pg_edges[p]++;
     end
   end
 
@@ -313,7 +328,124 @@ module bulwark_fe_tb;
     core_wait(8);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Reset release timing
+  // --------------------------------------------------------------------------
+
+  localparam int XBAR  = 8;
+  localparam int REACH = 9;
+
+  function automatic logic ready_of(int which);
+    case (which)
+      XBAR:    return xbar_ready;
+      REACH:   return reach_ready;
+      default: return link_ready[which];
+    endcase
+  endfunction
+
+  function automatic string ready_name(int which);
+    case (which)
+      XBAR:    return "xbar_ready";
+      REACH:   return "reach_ready";
+      default: return $sformatf("link%0d_ready", which);
+    endcase
+  endfunction
+
+  function automatic longint edges_of(int clock_index);
+    return clock_index < 0 ? core_cycles : pg_edges[clock_index];
+  endfunction
+
+  longint      core_check_start    = 0;
+  string       core_check_where    = "";
+  logic        core_check_go       = 0;
+  longint      link_core_start [4] = '{0, 0, 0, 0};
+  longint      link_pg_start [4]   = '{0, 0, 0, 0};
+  logic [3:0]  link_core_side      = '0;
+  logic [3:0]  link_pg_side        = '0;
+  string       link_check_where [4];
+  logic [3:0]  link_check_go       = '0;
+
+  // Sampled just after each edge of the outputs' own clock (core_clk for
+  // clock_index -1, else pg_clkN)
+  task automatic ready_rise(int first, int second, int clock_index, longint start, int edges, string where);
+    longint rose [2];
+    int     which [2];
+    which = '{first, second};
+    rose  = '{0, 0};
+    while (edges_of(clock_index) < start + edges + 2) begin
+      if (clock_index < 0) begin
+        @(posedge core_clk);
+      end else begin
+        @(posedge pg_clk[clock_index]);
+      end
+      #(0.05 * period_ns);
+      for (int i = 0; i < 2; i++) begin
+        if (rose[i] == 0 && ready_of(which[i]) === 1'b1) begin
+          rose[i] = edges_of(clock_index) - start;
+        end
+      end
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (verbose) begin
+        $display("%s: %s rose at edge %0d after the release", where, ready_name(which[i]), rose[i]);
+      end
+      if (rose[i] != edges) begin
+        fail($sformatf("%s: %s rose at edge %0d after the release, expected %0d", where, ready_name(which[i]), rose[i], edges));
+      end
+    end
+  endtask
+
+  // xbar_ready and reach_ready after core_rst_n rises
+  initial begin
+    forever begin
+      wait (core_check_go);
+      core_check_go = 0;
+      ready_rise(XBAR, REACH, -1, core_check_start, CORE_READY_EDGES, core_check_where);
+    end
+  end
+
+  task automatic core_release_check(string where);
+    core_check_start = core_cycles;
+    core_check_where = where;
+    core_check_go    = 1;
+  endtask
+
+  // A link's path reset ends CORE_PATH_EDGES core_clk edges after the core
+  // release, or PG_PATH_EDGES core_clk edges after the pg_clk edge that ends
+  // its own pg reset, whichever is later. Its ready rises LINK_READY_EDGES
+  // pg_clk edges after that.
+  for (genvar p = 0; p < 4; p++) begin : g_link_release
+    initial begin
+      longint core_at;
+      forever begin
+        wait (link_check_go[p]);
+        link_check_go[p] = 0;
+        if (link_pg_side[p]) begin
+          wait (pg_edges[p] >= link_pg_start[p] + PG_RESET_EDGES);
+          core_at = core_cycles;
+          wait (core_cycles >= core_at + PG_PATH_EDGES);
+        end
+        if (link_core_side[p]) begin
+          wait (core_cycles >= link_core_start[p] + CORE_PATH_EDGES);
+        end
+        ready_rise(2 * p, 2 * p + 1, p, pg_edges[p], LINK_READY_EDGES, link_check_where[p]);
+      end
+    end
+  end
+
+  // Called at the later release of the two
+  task automatic link_release_check(int port_group, bit core_side, longint core_start, bit pg_side, longint pg_start,
+                                    string where);
+    link_core_side[port_group]   = core_side;
+    link_core_start[port_group]  = core_start;
+    link_pg_side[port_group]     = pg_side;
+    link_pg_start[port_group]    = pg_start;
+    link_check_where[port_group] = where;
+    link_check_go[port_group]    = 1;
+  endtask
+
   task automatic power_up();
+    longint core_start;
     core_rst_n = 0;
     pg_rst_n   = '0;
     mgmt_rst_n = 0;
@@ -323,8 +455,13 @@ module bulwark_fe_tb;
     mgmt_rst_n = 1;
     #(3.3 * period_ns);
     core_rst_n = 1;
+    core_start = core_cycles;
+    core_release_check("power-up");
     #(1.7 * period_ns);
     pg_rst_n   = 4'hF;
+    for (int p = 0; p < 4; p++) begin
+      link_release_check(p, 1, core_start, 1, pg_edges[p], "power-up");
+    end
     wait_until_ready("power-up");
   endtask
 
@@ -660,7 +797,7 @@ module bulwark_fe_tb;
     for (int l = 0; l < LINKS; l++) begin
       rate = model.link_rate(l, link_first[l] + 64, model.link_starts[l].size() - 64);
       $display("link %0d: %0.2f Gb/s over %0d cells", l, rate, model.link_starts[l].size() - 128 - link_first[l]);
-      if (rate < 0.9999 * 100.0 / (PG_SCALE[l / 2] * period_ns)) begin
+      if (rate < 0.9999 * 100.0 / period_ns) begin
         fail($sformatf("link %0d carried %0.2f Gb/s with every link loaded", l, rate));
       end
       if (rate < link_min) begin
@@ -691,6 +828,7 @@ module bulwark_fe_tb;
       model.core_reset($realtime);
       #(1.2 * period_ns);
       core_rst_n = 1;
+      core_release_check("short core reset");
     end else begin
       pg_rst_n[port_group] = 0;
       model.link_reset_begin(port_group);
@@ -722,6 +860,8 @@ module bulwark_fe_tb;
     realtime     ready_time;
     logic [31:0] value;
     int          link3_before;
+    bitmap_t     late_value;
+    group_entry  entry;
 
     set_matrix(MIXED);
     for (int i = 0; i < 8; i++) begin
@@ -769,6 +909,10 @@ module bulwark_fe_tb;
             #(0.5 * period_ns);
             release_time = $realtime;
             core_rst_n   = 1;
+            core_release_check("core reset");
+            for (int p = 0; p < 4; p++) begin
+              link_release_check(p, 1, core_cycles, 0, 0, "core reset");
+            end
             while (!xbar_ready) begin
               @(posedge core_clk);
             end
@@ -833,6 +977,43 @@ module bulwark_fe_tb;
     if (model.link_starts[3].size() == link3_before) begin
       fail("link 3 carried nothing after its partner returned its credits");
     end
+
+    // Core reset on an idle slice with a group write waiting on it. The
+    // register port must take the held write, not a read, at the release.
+    note("group write during a core reset");
+    core_wait(50);
+    late_value   = random_bitmap() | 64'h1;
+    release_time = FOREVER;
+    #(0.61 * period_ns);
+    core_rst_n = 0;
+    model.core_reset($realtime);
+    fork
+      begin
+        register_write(16'(2 * late_group), late_value[31:0]);
+        if (u_master.ack_time < release_time) begin
+          fail($sformatf("group write during core reset acknowledged at %0.3f ns, before the release", u_master.ack_time));
+        end
+        entry = model.group_write(late_group, late_value, $realtime, FOREVER);
+        register_write(16'(2 * late_group + 1), late_value[63:32]);
+        entry.certain = u_master.ack_time;
+      end
+      begin
+        core_wait(40);
+        #(0.5 * period_ns);
+        release_time = $realtime;
+        core_rst_n   = 1;
+        core_release_check("idle core reset");
+        for (int p = 0; p < 4; p++) begin
+          link_release_check(p, 1, core_cycles, 0, 0, "idle core reset");
+        end
+      end
+    join
+    wait_until_ready("idle core reset");
+    group_check(late_group);
+    for (int k = 0; k < 16; k++) begin
+      send(late_group);
+    end
+    drain("idle core reset");
     check_counters("reset_core");
     check_status_idle("reset_core");
     check_reach_registers("reset_core");
@@ -889,6 +1070,7 @@ module bulwark_fe_tb;
           early[2*p +: 2] = 2'b11;
           @(negedge pg_clk[p]);
           pg_rst_n[p] = 1;
+          link_release_check(p, 0, 0, 1, pg_edges[p], $sformatf("reset of port group %0d", p));
           note($sformatf("port group %0d reset released", p));
           @(posedge pg_clk[p]);
           @(posedge pg_clk[p]);
@@ -951,6 +1133,7 @@ module bulwark_fe_tb;
     model.link_reset_begin(2);
     #(20.0 * period_ns);
     pg_rst_n[2] = 1;
+    link_release_check(2, 0, 0, 1, pg_edges[2], "reset of idle port group 2");
     repeat (12) @(posedge pg_clk[2]);
     core_wait(10);
     model.link_reset_end(2);
@@ -1095,8 +1278,16 @@ module bulwark_fe_tb;
     end
   endtask
 
+  task automatic release_one_credit(int link);
+    @(negedge pg_clk[link / 2]);
+    stall[link] = 0;
+    @(negedge pg_clk[link / 2]);
+    stall[link] = 1;
+  endtask
+
   task automatic run_buffer_full();
     int          group [4];
+    int          column [8];
     logic [31:0] value;
 
     set_matrix(ONE_LINK);
@@ -1109,19 +1300,37 @@ module bulwark_fe_tb;
     group_write(group[2], spread(8'h01));
     group_write(group[3], spread(8'h02));
 
-    // One descriptor queue full: the split must stall, not drop
-    note("one descriptor queue full");
-    stall[0] = 1;
-    fork
-      for (int k = 0; k < 160; k++) begin
-        offer(group[0], 4);
+    // Each link's descriptor queue full in turn, with only that link's row
+    // in the matrix. Group column[k] then reaches just destination 8l+k, so
+    // the cell at the split waits for exactly one destination and must stall
+    // there, not drop it. Single credits let nine cells past, one for each k.
+    for (int k = 0; k < 8; k++) begin
+      column[k] = 400 + k;
+      group_write(column[k], 64'h0101_0101_0101_0101 << k);
+    end
+    for (int l = 0; l < LINKS; l++) begin
+      note($sformatf("descriptor queue of link %0d full", l));
+      for (int m = 0; m < LINKS; m++) begin
+        u_reach.set_row(m, m == l ? matrix_row(ONE_LINK, l) : '0);
       end
-      begin
-        wait_intake_stopped(300, 20000, "queue full");
-        stall[0] = 0;
-      end
-    join
-    drain("queue full");
+      wait_reach();
+      stall[l] = 1;
+      fork
+        for (int k = 0; k < 160; k++) begin
+          offer(column[k % 8], 4);
+        end
+        begin
+          wait_intake_stopped(100, 20000, "queue full");
+          for (int i = 0; i < 9; i++) begin
+            release_one_credit(l);
+            core_wait(40);
+          end
+          stall[l] = 0;
+        end
+      join
+      drain("queue full");
+    end
+    set_matrix(ONE_LINK);
 
     // Whole buffer
     stall[0] = 1;
@@ -1152,13 +1361,6 @@ module bulwark_fe_tb;
   // --------------------------------------------------------------------------
   // single_column: few free cells, freed one at a time
   // --------------------------------------------------------------------------
-
-  task automatic release_one_credit(int link);
-    @(negedge pg_clk[link / 2]);
-    stall[link] = 0;
-    @(negedge pg_clk[link / 2]);
-    stall[link] = 1;
-  endtask
 
   task automatic run_single_column();
     int group [8];
@@ -1225,7 +1427,11 @@ module bulwark_fe_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_idle_wake();
-    int group [2];
+    int      group [2];
+    int      burst_group;
+    int      first [LINKS];
+    realtime gap;
+    realtime limit;
 
     set_matrix(ONE_LINK);
     group[0] = 77;
@@ -1246,6 +1452,31 @@ module bulwark_fe_tb;
     core_wait(600);
     send(group[1]);
     drain("group write");
+
+    // A burst into idle links. The second cell of each link must follow
+    // the first back to back, because its fetch is due while the FIFO is
+    // still counted as empty. Later cells may leave one pg_clk cycle apart
+    // while the partition settles into its windows.
+    note("burst into idle links");
+    burst_group = 1001;
+    group_write(burst_group, '1);
+    core_wait(600);
+    for (int l = 0; l < LINKS; l++) begin
+      first[l] = model.link_starts[l].size();
+    end
+    for (int k = 0; k < 6; k++) begin
+      send(burst_group);
+    end
+    drain("burst");
+    for (int l = 0; l < LINKS; l++) begin
+      for (int i = 1; i < 6; i++) begin
+        gap   = model.link_starts[l][first[l] + i] - model.link_starts[l][first[l] + i - 1];
+        limit = (i == 1 ? 8.0 : 9.0) * PG_PERIOD * period_ns + 0.01;
+        if (gap > limit) begin
+          fail($sformatf("link %0d started cell %0d of a burst %0.3f ns after the previous one", l, i, gap));
+        end
+      end
+    end
 
     // Reachability update while idle
     note("reachability update while idle");
