@@ -1080,8 +1080,11 @@ module bulwark_fe_tb;
 
           // Copies split while the link path is still in reset may be
           // discarded, so only cells after its ready are held to delivery.
+          // Sample on the pg_clk edge itself rather than after a short
+          // delay, which can land on a core_clk edge, where the simulator
+          // was seen to drop the crossbar driver's clocked block.
           repeat (10) @(posedge pg_clk[p]);
-          #0.1;
+          @(negedge pg_clk[p]);
           if (link_ready[2*p +: 2] != 2'b11) begin
             fail($sformatf("links of port group %0d not ready ten pg_clk cycles after its reset", p));
           end
