@@ -1,0 +1,62 @@
+..
+   ===========================================================================
+   port_group_signoff.rst
+   Whole sign-off run of the partition at FIFO_DEPTH 11
+   ===========================================================================
+
+===============================
+port_group Sign-off at Depth 11
+===============================
+
+1 Run
+=====
+
+The partition was synthesized at FIFO_DEPTH 11, placed, given its clock
+trees, routed on M2 to M5, filled and streamed to GDS by the flow as
+committed, and the whole sign-off was run on it in both modes at the slow,
+typical and fast corners. The run ended in SIGNOFF OPEN: every check passed
+but mutants, which stands as an open item with its survivors. Its main
+figures were recorded in the sign-off record table.
+
+2 Report excerpt
+================
+
+The verdict lines of the report read::
+
+   PASS  slack        33 of 33 items passed, 186 s
+   PASS  routing      6 of 6 items passed, 812 s
+   PASS  drc          3 of 3 items passed, 901 s
+   PASS  lvs          7 of 7 items passed, 150 s
+   PASS  gatesim      22 of 22 items passed, 904 s
+   OPEN  mutants      1 of 2 items passed, 958 s
+   PASS  ir           2 of 2 items passed, 1118 s
+   SIGNOFF OPEN port_group (not signed off): 25 passed; open: mutants; not applicable:
+     frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+3 Figures
+=========
+
+The main figures of the run are listed in the following table.
+
+================================  ==========================================
+Figure                            Value
+================================  ==========================================
+Synthesized cells                 22,046 (7,571 registers)
+Placed cells                      28,173, 64.1% utilization
+Die                               91.8 x 91.8 um
+Setup slack, func, SS / TT / FF   +128.0 / +211.0 / +256.5 ps
+Hold slack, func, SS / TT / FF    +34.7 / +26.6 / +17.2 ps
+core_clk mean arrival, SS         216.5 ps
+pg_clk mean arrival, SS           136.9 ps
+Clock skew, worst                 19.9 ps
+Clock-pin slew at TT              46.2 ps (limit 60)
+Router violations, DRC            0, 0
+Power, workload                   10.08 mW
+Static IR drop                    0.169% (limit 0.5%)
+Coverage, lines and branches      100%, 100%
+Mutants caught                    73.3% of 30 (85% needed), 95% of 20 control
+================================  ==========================================
+
+Not judged here: flat timing with the top, the partition's views against its
+layout, and whether the top's budgets match the partition's. The mutant
+survivors are listed as open items with their reasons.

@@ -1,0 +1,17 @@
+name,figure,value
+port_group,bench_cycles,18412
+port_group,bench_intake_gbps,256
+port_group,bench_link_gbps,100
+port_group,cell_area_um2,5120.57
+port_group,core_area_um2,8035.33
+port_group,die_area_um2,8427.24
+port_group,excepted_endpoints,2308
+port_group,exceptions,14
+port_group,hold_slack_ns,0.017244
+port_group,max_delays_ns,12.28
+port_group,period_ns,1
+port_group,power_mw,10.0798
+port_group,setup_slack_ns,0.127969
+port_group,synth_cells,22046
+port_group,timed_endpoints,30848
+port_group,wire_length_um,188665
