@@ -269,3 +269,102 @@ $(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.odb $(PG_FINAL)/6_final.gds scrip
 cts-bulwark_fe:   $(TOP)/4_cts.odb
 route-bulwark_fe: $(TOP)/5_2_route.odb
 final-bulwark_fe: $(TOP_FINAL)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Top abstract and picture of the routed top
+# ----------------------------------------------------------------------------
+$(TOP_FINAL)/bulwark_fe.lef: $(TOP_FINAL)/6_final.odb $(COMMON_TCL) $(FLOW_DIR)/bulwark_fe/abstract.tcl
+	$(call run_stage,bulwark_fe,abstract.tcl,abstract,$(TOP_ENV) FINAL_DIR=$(TOP_FINAL))
+
+.PHONY: abstract-bulwark_fe picture-bulwark_fe-routed
+abstract-bulwark_fe: $(TOP_FINAL)/bulwark_fe.lef
+
+picture-bulwark_fe-routed: $(TOP_FINAL)/6_final.odb scripts/layout_picture.tcl
+	@mkdir -p doc/images $(TOP)/logs
+	env $(PICTURE_ENV) PICTURE_WIDTH=480 PICTURE_HIDE=Layers/M5 PICTURE_DEF=$(TOP_FINAL)/6_final.def \
+	  PICTURE_PNG=doc/images/bulwark_fe.png \
+	  PICTURE_LEFS="$(TOP_MACRO_LEF) $(PG_VIEWS)/port_group.lef" \
+	  $(OPENROAD) -exit scripts/layout_picture.tcl > $(TOP)/logs/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Trunk report
+# ----------------------------------------------------------------------------
+# The partition's own report gives its gate and sinks behind its pin, which
+# the top's report adds to each copy's pin arrival.
+TRUNK_ENV = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(PG)/reports/trunk_%.txt: $(PG_FINAL)/6_final.odb scripts/trunk_report.tcl $(PG_SDC) $(COMMON_TCL)
+	@mkdir -p $(@D)
+	@echo "port_group: trunk report $*"
+	@env $(TRUNK_ENV) SDC=$(PG_SDC) CORNER=$* DATABASE=$(PG_FINAL)/6_final.odb REPORT=$@ \
+	  $(PNR) $(PNR_FLAGS) scripts/trunk_report.tcl > $(PG)/logs/trunk_$*.log 2>&1 \
+	  || { tail -20 $(PG)/logs/trunk_$*.log; exit 1; }
+
+$(TOP)/reports/trunk_%.txt: $(TOP_FINAL)/6_final.odb $(PG)/reports/trunk_%.txt scripts/trunk_report.tcl $(TOP_SDC) $(COMMON_TCL)
+	@mkdir -p $(@D)
+	@echo "bulwark_fe: trunk report $*"
+	@env $(TRUNK_ENV) $(TOP_ENV) CORNER=$* DATABASE=$(TOP_FINAL)/6_final.odb \
+	  PARTITION_REPORT=$(PG)/reports/trunk_$*.txt REPORT=$@ \
+	  $(PNR) $(PNR_FLAGS) scripts/trunk_report.tcl > $(TOP)/logs/trunk_$*.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/trunk_$*.log; exit 1; }
+
+.PHONY: trunk-report
+trunk-report: $(TOP)/reports/trunk_SS.txt
+
+# ----------------------------------------------------------------------------
+# Flat timing across both levels
+# ----------------------------------------------------------------------------
+# Each mode and corner is timed in a session of its own, with the routed
+# netlists of both levels and their extracted parasitics.
+FLAT_MODES    := func shift
+FLAT_CORNERS  := SS FF
+FLAT_REPORTS  := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(TOP)/reports/flat_$(mode)_$(corner).txt))
+PG_INSTANCES  := u_port_group0 u_port_group1 u_port_group2 u_port_group3
+PG_CLOCK_MAP  := $(foreach group,0 1 2 3,u_port_group$(group) pg_clk pg_clk$(group))
+FLAT_ENV       = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(TOP_MACROS)" \
+                 TOP_NETLIST=$(TOP_FINAL)/6_final.v TOP_SPEF=$(TOP_FINAL)/6_final.spef \
+                 PARTITION_NETLIST=$(PG_FINAL)/6_final.v PARTITION_SPEF=$(PG_VIEWS)/port_group.spef \
+                 PARTITION_CLOCK_MAP="$(PG_CLOCK_MAP)"
+
+$(TOP)/reports/flat_%.txt: $(TOP_FINAL)/6_final.odb $(PG_VIEWS)/port_group.lef scripts/flat_timing.tcl \
+		$(TOP_SDC) constraints/bulwark_fe_shift.sdc $(PG_SDC) constraints/port_group_shift.sdc $(COMMON_TCL)
+	@mkdir -p $(@D)
+	@echo "bulwark_fe: flat timing $*"
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	  env $(FLAT_ENV) MODE=$$mode CORNER=$$corner SDC=constraints/bulwark_fe_$$mode.sdc \
+	  PARTITION_SDC=constraints/port_group_$$mode.sdc PARTITION_INSTANCES="$(PG_INSTANCES)" REPORT=$@ \
+	  $(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl > $(TOP)/logs/flat_$*.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/flat_$*.log; exit 1; }
+
+.PHONY: flat-timing
+flat-timing: $(FLAT_REPORTS)
+
+# ----------------------------------------------------------------------------
+# Bad inputs of the trunk report and flat timing
+# ----------------------------------------------------------------------------
+# Each case folder holds a file settings, whose lines replace the script's
+# inputs, and a file expect with the text that the failed run must print.
+CASES_DIR := $(BUILD)/cases
+
+# $(1) case pattern, $(2) environment, $(3) script
+define run_cases
+	@test -n "$(wildcard tests/cases/$(1))" || { echo "no cases tests/cases/$(1)"; exit 1; }
+	@for case in $(wildcard tests/cases/$(1)); do \
+	  run=$(CASES_DIR)/$$(basename $$case); mkdir -p $$run; \
+	  if env $(2) REPORT=$$run/report.txt $$(cat $$case/settings) \
+	      $(PNR) $(PNR_FLAGS) $(3) > $$run/run.log 2>&1; then \
+	    echo "$$case: passed, but must fail"; exit 1; \
+	  fi; \
+	  grep -qF -f $$case/expect $$run/run.log \
+	    || { tail -20 $$run/run.log; echo "$$case: failed, but not as expected"; exit 1; }; \
+	  echo "$$case: $$(grep -m1 -F -f $$case/expect $$run/run.log)"; \
+	done
+endef
+
+.PHONY: check-trunk_report-cases check-flat_timing-cases
+check-trunk_report-cases: $(TOP_FINAL)/6_final.odb
+	$(call run_cases,trunk_report_bad_*,$(TRUNK_ENV) $(TOP_ENV) CORNER=SS DATABASE=$(TOP_FINAL)/6_final.odb,scripts/trunk_report.tcl)
+
+check-flat_timing-cases: $(TOP_FINAL)/6_final.odb
+	$(call run_cases,flat_timing_bad_*,$(FLAT_ENV) MODE=func CORNER=SS SDC=$(TOP_SDC) PARTITION_SDC=$(PG_SDC) \
+	  PARTITION_INSTANCES="$(PG_INSTANCES)",scripts/flat_timing.tcl)

@@ -41,13 +41,13 @@ if {$partition_gate eq "" || $partition_sinks eq ""} {
 
 set gate_target   245.0
 set gate_window   10.0
-set sink_target   [expr {$gate_target - $partition_gate + $partition_sinks}]
 set sink_window   15.0
 set trunk_step    80.0
 set trunk_buffer  BUFx12f_ASAP7_75t_L
 set delay_buffer  BUFx2_ASAP7_75t_L
 puts [format "Partition gate and sinks  %.1f / %.1f ps after its pin" $partition_gate $partition_sinks]
-puts [format "Gate target               %.1f ps, sinks %.1f ps" $gate_target $sink_target]
+puts [format "Gate target               %.1f ps, partition sinks %.1f ps" $gate_target \
+  [expr {$gate_target - $partition_gate + $partition_sinks}]]
 
 # ----------------------------------------------------------------------------
 # Helpers
@@ -131,6 +131,36 @@ if {[dict size $targets] != 9} {
 }
 
 # ----------------------------------------------------------------------------
+# Lookup gate position
+# ----------------------------------------------------------------------------
+# The lookup and split region reaches from the hub to the intake registers and
+# group tables on the north edge. Its gate is moved to the point nearest to the
+# farthest of its loads, so that the tree below it stays short, and the trunk
+# carries the clock there instead of delay buffers.
+proc farthest_load_center {net} {
+  set u_range {}
+  set v_range {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [pin_location $iterm] x y
+    lappend u_range [expr {$x + $y}]
+    lappend v_range [expr {$x - $y}]
+  }
+  set u [expr {([tcl::mathfunc::min {*}$u_range] + [tcl::mathfunc::max {*}$u_range]) / 2.0}]
+  set v [expr {([tcl::mathfunc::min {*}$v_range] + [tcl::mathfunc::max {*}$v_range]) / 2.0}]
+  list [expr {($u + $v) / 2.0}] [expr {($u - $v) / 2.0}]
+}
+
+set lookup_gate [$block findInst u_gate_lookup.u_icg]
+lassign [farthest_load_center [[$lookup_gate findITerm GCLK] getNet]] center_x center_y
+$lookup_gate setPlacementStatus PLACED
+$lookup_gate setLocation [expr {int($center_x)}] [expr {int($center_y)}]
+detailed_placement
+$lookup_gate setPlacementStatus FIRM
+lassign [$lookup_gate getLocation] gate_x gate_y
+puts [format "Lookup gate               %.1f %.1f um" [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]
+
+# ----------------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------------
 # One root buffer at the pin, then one chain of placed buffers for each gate,
@@ -202,73 +232,51 @@ dict for {iterm end} $trunk_end {
 # ----------------------------------------------------------------------------
 # Regional trees
 # ----------------------------------------------------------------------------
-# SRAM clock pins leave their gated nets while the trees are built, because
-# the tree builder would give the macros a tree of their own. Each is hung on
-# the nearest leaf of its region's tree afterwards.
-set sram_pins {}
+# Each SRAM clock pin is moved behind a small buffer of its own beside the
+# pin before the trees are built. The tree builder then clocks the SRAM
+# through that buffer at its registers' level, where it would otherwise put
+# the macros on a tree of their own. Hanging them on a leaf after the tree
+# left the group tables 100 ps late, at the end of long leaf wires.
+set sram_count 0
 set tree_nets [list $ungated_net]
+set other_trees {}
+foreach clock {mgmt_clk pg_clk0 pg_clk1 pg_clk2 pg_clk3} {
+  set net [[$block findBTerm $clock] getNet]
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+      lappend other_trees $net
+      break
+    }
+  }
+}
 dict for {iterm kind} $targets {
   if {$kind ne "gate"} continue
   set gated [[[$iterm getInst] findITerm GCLK] getNet]
   lappend tree_nets $gated
   foreach load [$gated getITerms] {
-    if {[[[$load getInst] getMaster] isBlock]} {
-      lappend sram_pins [list $load $gated]
-      $load disconnect
-    }
+    if {![[[$load getInst] getMaster] isBlock]} continue
+    lassign [pin_location $load] x y
+    $load disconnect
+    set sram_net [add_buffer BUFx4_ASAP7_75t_SL clock_sram_$sram_count $gated $x $y]
+    $load connect $sram_net
+    incr sram_count
   }
 }
+detailed_placement
 
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The regional trees are built of SLVT buffers, and the lookup gate is an SLVT
+# cell, because the lookup region's 6,600 sinks need six levels of tree and
+# would otherwise be clocked 80 ps after the partitions' sinks.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+$lookup_gate swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 clock_tree_synthesis \
-  -clk_nets   [lmap net $tree_nets {$net getName}] \
+  -clk_nets   [lmap net [concat $tree_nets $other_trees] {$net getName}] \
   -buf_list   $clock_buffers \
-  -root_buf   BUFx12f_ASAP7_75t_L \
+  -root_buf   BUFx12f_ASAP7_75t_SL \
   -max_slew   70 \
   -max_skew   30 \
   -no_gate_clones \
   -no_tree_balance
-
-# Nearest leaf net of the region's tree for each SRAM
-proc leaf_nets {net} {
-  set leaves {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    set registers 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal]} continue
-      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } else {
-        set registers 1
-      }
-    }
-    if {$registers} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-foreach entry $sram_pins {
-  lassign $entry iterm gated
-  lassign [pin_location $iterm] x y
-  set best ""
-  set best_distance 0
-  foreach leaf [leaf_nets $gated] {
-    foreach load [$leaf getITerms] {
-      if {![$load isOutputSignal]} continue
-      lassign [pin_location $load] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
-    }
-  }
-  $iterm connect $best
-}
 
 # ----------------------------------------------------------------------------
 # Regional tree latency
@@ -293,6 +301,12 @@ proc register_pins {net} {
   }
   return $pins
 }
+
+# The lookup region has the deepest tree. Every other tree is padded to its
+# mean, so that the port registers, wherever they are, sit at the top's mean
+# arrival, from which the port budgets count.
+set sink_target [tree_latency [register_pins [[$lookup_gate findITerm GCLK] getNet]]]
+puts [format "Regional sink target      %.1f ps" $sink_target]
 
 foreach net $tree_nets {
   set pins [register_pins $net]
@@ -344,6 +358,11 @@ unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 
 set setup_margin 20
 set hold_margin  25
+
+# Every port gets a buffer of its own, since most link ports would otherwise
+# meet a partition pin directly and leave the port's load to the partition.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+detailed_placement
 
 estimate_parasitics -placement
 repair_design

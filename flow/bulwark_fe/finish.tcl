@@ -33,3 +33,11 @@ detailed_route -check_only -output_drc $report_dir/6_final_drc.rpt
 write_def     $final_dir/6_final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $final_dir/6_final.v
 write_db      $final_dir/6_final.odb
+
+# ----------------------------------------------------------------------------
+# Parasitics for flat timing
+# ----------------------------------------------------------------------------
+# Extraction comes after the database is written, because it drops the
+# router's patches from the session.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final_dir/6_final.spef

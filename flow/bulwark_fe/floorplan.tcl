@@ -292,8 +292,13 @@ place_cell u_gate_lookup.u_icg [expr {$hub_x - $region_gap}] [expr {$hub_y + $qu
 # Pins
 # ----------------------------------------------------------------------------
 # core_clk enters from the PLL at the notch's inner corner, inside the box.
-place_pin -pin_name core_clk -layer M7 -pin_size {0.4 0.4} \
-  -location [list [expr {$notch_x - 1.0}] [expr {$notch_y - 1.0}]]
+# The pin is one M7 track wide and lies on a track, because M7 takes only
+# on-grid rectangles of its table widths, and a square pin broke three rules.
+set m7_pitch  0.064
+set m7_offset 0.016
+set clock_pin_x [expr {$m7_offset + round(($notch_x - 1.0 - $m7_offset) / $m7_pitch) * $m7_pitch}]
+place_pin -pin_name core_clk -layer M7 -pin_size {0.032 0.4} \
+  -location [list $clock_pin_x [expr {$notch_y - 1.0}]]
 
 # Each partition's links, pg_clk and scan ports leave by the nearest edge:
 # west for port_group0 and 1, south under the channel west of port_group2 and

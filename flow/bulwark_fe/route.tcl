@@ -47,6 +47,84 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Gate arrivals on global routes
+# ----------------------------------------------------------------------------
+# The trunk was padded by placement estimates, which price its long wires
+# differently from their routes, so the gates' arrivals spread once routed.
+# Each gate that is earlier than the latest by more than a delay buffer gets
+# one more in front of it. This keeps the nine within 25 ps of each other and
+# never moves the latest gate.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set partition_report [open $::env(PARTITION_CLOCKS)]
+set partition_gate ""
+foreach line [split [read $partition_report] \n] {
+  if {[regexp {^Gate \S+/CLK\s+early\s+(\S+)\s+late\s+(\S+)} $line -> early late]} {
+    set partition_gate [expr {($early + $late) / 2.0}]
+  }
+}
+close $partition_report
+if {$partition_gate eq ""} {
+  error "no partition gate figure in $::env(PARTITION_CLOCKS)"
+}
+
+proc gate_arrival {iterm offset} {
+  set name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+  with_output_to_variable text [list report_arrival -scene $::corner -digits 3 [get_pins $name]]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock edge reaches $name"
+  }
+  expr {($early + $late) / 2.0 + $offset}
+}
+
+set gate_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match ICG* [$master getName]]} {
+    dict set gate_pins [$inst findITerm CLK] 0.0
+  } elseif {[$master getName] eq "port_group"} {
+    dict set gate_pins [$inst findITerm core_clk] $partition_gate
+  }
+}
+
+set pad_delay  18.0
+set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+estimate_parasitics -global_routing
+for {set round 0} {$round < 3} {incr round} {
+  set arrivals {}
+  dict for {iterm offset} $gate_pins {
+    dict set arrivals $iterm [gate_arrival $iterm $offset]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set padded 0
+  dict for {iterm arrival} $arrivals {
+    puts [format "Gate %-40s %.1f ps" [[$iterm getInst] getName] $arrival]
+    if {$latest - $arrival < $pad_delay} continue
+    set net  [$iterm getNet]
+    set name clock_gate_pad_${round}_$padded
+    set inst [odb::dbInst_create $block $pad_master $name]
+    set output [odb::dbNet_create $block ${name}_clock]
+    $output setSigType CLOCK
+    $iterm disconnect
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    $iterm connect $output
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    puts [format "Gate %-40s padded" [[$iterm getInst] getName]]
+    incr padded
+  }
+  if {!$padded} break
+  detailed_placement
+  estimate_parasitics -global_routing
+}
 check_placement
 global_route -end_incremental
 

@@ -1,0 +1,233 @@
+# ============================================================================
+# trunk_report.tcl
+# Regional gate arrivals, enable slack and core_clk sinks
+# ============================================================================
+
+source $::env(FLOW_DIR)/kit.tcl
+read_db $::env(DATABASE)
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+
+set report_path $::env(REPORT)
+file mkdir [file dirname $report_path]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# A routed database is extracted. PARASITICS=placement estimates the wires of
+# a database from before routing, to follow the trunk while it is built.
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "placement"} {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
+  set spef [file rootname $report_path].spef
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef  $spef
+  file delete $spef
+}
+
+# ----------------------------------------------------------------------------
+# Limits of the specification, in ps from the core_clk pin
+# ----------------------------------------------------------------------------
+set gate_earliest  200.0
+set gate_latest    260.0
+set gate_spread    25.0
+set sink_latest    600.0
+set slice_skew     100.0
+
+# ----------------------------------------------------------------------------
+# Partition figures
+# ----------------------------------------------------------------------------
+# The partition's own report, made by this script on its database, gives its
+# gate and sinks behind its core_clk pin. The top sees the partition only as
+# a macro, so those figures are added to the arrival at each copy's pin.
+set partition_gate {}
+set partition_sinks {}
+if {[info exists ::env(PARTITION_REPORT)]} {
+  set file [open $::env(PARTITION_REPORT)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^gate\s+(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+(\S+)} $line -> name early late mean slack]} {
+      set partition_gate [list $name $early $late $mean $slack]
+    }
+    if {[regexp {^sinks\s+(\d+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> count low mean high]} {
+      set partition_sinks [list $count $low $mean $high]
+    }
+  }
+  close $file
+  if {![llength $partition_gate] || ![llength $partition_sinks]} {
+    error "no gate or sink figures in $::env(PARTITION_REPORT)"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock network from the core_clk pin
+# ----------------------------------------------------------------------------
+# Buffers and inverters are walked through. A clock gate starts a region, and
+# every other clock pin is a sink of the region it lies in: registers, SRAMs
+# and the partitions' core_clk pins.
+set block [ord::get_db_block]
+
+proc pin_name {iterm} {
+  return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+set gates      {}
+set partitions {}
+set sinks      {}
+set nets [list [list [[$block findBTerm core_clk] getNet] ungated]]
+while {[llength $nets]} {
+  set nets [lassign $nets entry]
+  lassign $entry net region
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] eq "port_group"} {
+      lappend partitions [pin_name $iterm]
+    } elseif {[string match ICG* [$master getName]]} {
+      if {[$iterm getMTerm] eq [$master findMTerm CLK]} {
+        set gate [string map {\\ {}} [$inst getName]]
+        lappend gates $gate
+        lappend nets [list [[$inst findITerm GCLK] getNet] $gate]
+      }
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets [list $output $region]
+      }
+    } else {
+      dict lappend sinks $region [pin_name $iterm]
+    }
+  }
+}
+if {![llength $gates] && ![llength $partitions]} {
+  error "core_clk reaches no regional gate"
+}
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+# Arrival is midway between the early and late rising edge, derates included,
+# as the port budgets count it.
+proc edges {pin_name} {
+  set pin   [get_pins $pin_name]
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  if {$early eq "" || $late eq ""} {
+    error "no rising core_clk edge reaches $pin_name"
+  }
+  list $early $late [expr {($early + $late) / 2.0}]
+}
+
+proc spread {pins} {
+  set values [lmap pin $pins {lindex [edges $pin] 2}]
+  list [llength $values] [tcl::mathfunc::min {*}$values] \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]
+}
+
+set rows {}
+foreach gate $gates {
+  lassign [edges $gate/CLK] early late mean
+  set slack [get_property [get_pins $gate/ENA] slack_max]
+  set figures [expr {[dict exists $sinks $gate] ? [spread [dict get $sinks $gate]] : {0 {} {} {}}}]
+  lappend rows [list $gate $early $late $mean [format %.1f $slack] {*}$figures]
+}
+
+foreach pin $partitions {
+  if {![llength $partition_gate]} {
+    error "partition pin $pin needs PARTITION_REPORT"
+  }
+  lassign [edges $pin] early late mean
+  lassign $partition_gate name gate_early gate_late gate_mean slack
+  lassign $partition_sinks count low sink_mean high
+  lappend rows [list [file dirname $pin]/$name [expr {$early + $gate_early}] [expr {$late + $gate_late}] \
+    [expr {$mean + $gate_mean}] $slack $count [expr {$mean + $low}] [expr {$mean + $sink_mean}] [expr {$mean + $high}]]
+}
+
+if {[dict exists $sinks ungated]} {
+  set ungated [spread [dict get $sinks ungated]]
+} else {
+  set ungated {0 {} {} {}}
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+set report [open $report_path w]
+puts $report "Corner $corner, times in ps from the core_clk pin\n"
+puts $report [format "%-5s %-42s %7s %7s %7s %9s %6s %8s %8s %8s" \
+  "" region early late arrival enable sinks sink_min sink_mean sink_max]
+
+set arrivals {}
+set lows     {}
+set highs    {}
+set slacks   {}
+foreach row [lsort -index 0 $rows] {
+  lassign $row name early late mean slack count low sink_mean high
+  lappend arrivals $mean
+  lappend slacks $slack
+  if {$count > 0} {
+    lappend lows $low
+    lappend highs $high
+    set sink_text [format "%6d %8.1f %8.1f %8.1f" $count $low $sink_mean $high]
+  } else {
+    set sink_text [format "%6d %8s %8s %8s" 0 - - -]
+  }
+  puts $report [format "%-5s %-42s %7.1f %7.1f %7.1f %9s %s" gate $name $early $late $mean $slack $sink_text]
+}
+lassign $ungated count low sink_mean high
+if {$count > 0} {
+  lappend lows $low
+  lappend highs $high
+  puts $report [format "%-5s %-42s %7s %7s %7s %9s %6d %8.1f %8.1f %8.1f" \
+    "" "ungated" - - - - $count $low $sink_mean $high]
+}
+
+# A partition's figures for the top's report, from behind its own pin
+if {![llength $partitions] && [llength $rows] == 1} {
+  lassign [lindex $rows 0] name early late mean slack
+  puts $report ""
+  puts $report [format "gate  %s %.1f %.1f %.1f %s" $name $early $late $mean $slack]
+  puts $report [format "sinks %d %.1f %.1f %.1f" {*}[spread [concat {*}[dict values $sinks]]]]
+}
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+set failed 0
+proc judge {report name figure limit passed} {
+  upvar failed failed
+  set result [expr {$passed ? "PASS" : "FAIL"}]
+  if {!$passed} {
+    incr failed
+  }
+  set line [format "%-5s %-18s %9.1f   %s" $result $name $figure $limit]
+  puts $report $line
+  puts $line
+}
+
+# A partition's own report judges only its enable, since its gate and sinks
+# count from its own pin and are judged where it is placed.
+puts $report ""
+set worst_slack [tcl::mathfunc::min {*}$slacks]
+judge $report enable_slack $worst_slack ">= 0" [expr {$worst_slack >= 0}]
+if {[llength $partitions]} {
+  set first [tcl::mathfunc::min {*}$arrivals]
+  set last  [tcl::mathfunc::max {*}$arrivals]
+  judge $report gate_arrival_min $first  ">= $gate_earliest" [expr {$first >= $gate_earliest}]
+  judge $report gate_arrival_max $last   "<= $gate_latest"   [expr {$last <= $gate_latest}]
+  judge $report gate_spread [expr {$last - $first}] "<= $gate_spread" [expr {$last - $first <= $gate_spread}]
+  set low  [tcl::mathfunc::min {*}$lows]
+  set high [tcl::mathfunc::max {*}$highs]
+  judge $report insertion_max $high "<= $sink_latest" [expr {$high <= $sink_latest}]
+  judge $report slice_skew [expr {$high - $low}] "<= $slice_skew" [expr {$high - $low <= $slice_skew}]
+}
+close $report
+
+if {$failed} {
+  error "$failed trunk checks failed, see $report_path"
+}
