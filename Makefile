@@ -16,9 +16,12 @@ LEVELS  := port_group bulwark_fe
 .PHONY: all ci bench early signoff clean-build
 
 # ----------------------------------------------------------------------------
-# Default: both levels through placement
+# Default: hand-off views of both levels
 # ----------------------------------------------------------------------------
-all: place-port_group views-port_group place-bulwark_fe pictures
+# GDS, DEF, netlist and SPEF of each level come from its final stage, the
+# partition's LEF, Liberty per corner and SDC from its views stage, and the
+# top's L-shaped LEF from its abstract stage.
+all: final-port_group views-port_group final-bulwark_fe abstract-bulwark_fe trunk-report flat-timing pictures
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -43,6 +46,6 @@ early: place-port_group synth-bulwark_fe
 # ----------------------------------------------------------------------------
 # Whole sign-off, partition first
 # ----------------------------------------------------------------------------
-signoff: all
-	$(SIGNOFF) run signoff/port_group.toml
-	$(SIGNOFF) run signoff/bulwark_fe.toml
+signoff: all checks
+	$(SIGNOFF) run signoff/port_group.toml --out build/signoff/port_group_full
+	$(SIGNOFF) run signoff/bulwark_fe.toml --out build/signoff/bulwark_fe_full

@@ -78,18 +78,16 @@ Interface, section 10.
 3 PLL in the notch
 ==================
 
-The outline is an L whose bounding box in placement run F is
-558.576 x 447.120 um (1.25:1). The notch takes the northeast quarter, at
-x > 279.072 um and y > 222.480 um from the box's lower left corner, and is
+The outline is an L whose bounding box is 550.800 x 440.640 um (1.25:1).
+The notch takes the northeast quarter, at x > 275.2 um and y > 220.3 um from
+the box's lower left corner, and is
 left free for the fabric PLL and the clock hub. The slice places no cell,
 wire or supply strap in the notch, and its abstract has no obstruction there
 on any layer. ``core_clk`` is a pin about 1 um south and west of the notch's
 inner corner, so that the PLL output reaches it over a short wire.
 
-These figures replace the first estimate of 440 x 352 um. They were taken
-with the partition at ``FIFO_DEPTH`` 12, and the box will shrink slightly
-with the partition at 11. RTL freeze has not been declared, so the box is
-not fixed yet.
+These figures replace the first estimate of 440 x 352 um and are fixed from
+RTL freeze on. The partition's abstract is 91.8 x 91.8 um.
 
 4 Abstract
 ==========

@@ -41,7 +41,7 @@ Intake to first descriptor      5 core cycles measured, limit 9
 Crossing FIFO depth             11 entries
 Synthesized cells               35,989 in the top, 22,046 in each partition
                                 (section 9.3)
-Bounding box                    558.576 x 447.120 um, not yet fixed
+Bounding box                    550.800 x 440.640 um, fixed at RTL freeze
                                 (section 8.1)
 SRAM macros                     24
 ==============================  ==============================================
@@ -510,11 +510,12 @@ carries placement and routing blockages on every layer, and the power grid
 stops at its edge. ``core_clk`` is a pin at the notch's inner corner, inside
 the box.
 
-The box of placement run F is 558.576 x 447.120 um (1.25:1), with the notch
-at x > 279.072 um and y > 222.480 um. It replaces the first estimate of
-440 x 352 um (section 9.4). It was built around the partition at
-``FIFO_DEPTH`` 12 and will shrink slightly with the partition at 11. RTL freeze has not been
-declared, so the box is not fixed yet.
+The box is 550.800 x 440.640 um (1.25:1), a die area of 0.2427 mm2, with
+the notch at x > 275.2 um and y > 220.3 um. It replaces the first estimate of
+440 x 352 um (section 9.4) and the 558.576 x 447.120 um of placement run F,
+which was built around the partition at ``FIFO_DEPTH`` 12. It was derived
+around the routed partition at ``FIFO_DEPTH`` 11 (91.8 x 91.8 um) and is
+fixed from RTL freeze on.
 
 8.2 Regions
 -----------
@@ -703,8 +704,9 @@ Each micron added to the side of a partition adds two microns to the west
 leg and three to the south leg, and the box then grows at 1.25:1. The
 floorplan derives the box from the same stacks, with the partition and macros
 at their built sizes and its own margins around regions and at the edges.
-With the depth-12 partition this gave the 558.576 x 447.120 um box of
-placement run F (section 8.1). The top's own cells take only a
+With the depth-12 partition this gave 558.576 x 447.120 um, and with the
+depth-11 partition of 91.8 x 91.8 um it gives the frozen 550.800 x
+440.640 um (section 8.1). The top's own cells take only a
 few percent of the area left after the partitions and macros, because the
 outline is set by the macro and partition stacks and by the wide buses around
 the notch, not by the top's logic.

@@ -10,8 +10,10 @@ Run Table
 
 Every layout run that decided something is listed in the following table,
 with the record that gives its paths, cause and fix: partition routing
-runs are in port_group Clock Tree and Routing Runs, and top placement runs in
-bulwark_fe Placement Runs. Slack is the worst at
+runs are in port_group Clock Tree and Routing Runs and port_group Sign-off at
+Depth 11, top placement runs in bulwark_fe Placement Runs, and top routing
+runs in bulwark_fe Clock Tree and Routing Runs (where run F of the routing
+is listed here as F2). Slack is the worst at
 the slow corner (setup) and the fast corner (hold) in ps; placement runs use
 ideal clocks and estimated wires, and routed runs the sign-off command's
 extracted figures. Overflow is that of the global route and DRC the router's
@@ -32,8 +34,14 @@ bulwark_fe  C    placement   -106.6    -106.6    \-      0         \-   35,729 c
 bulwark_fe  D    placement   -34.5     -73.3     \-      0         \-   35,729 cells      top placement runs 
 bulwark_fe  E    placement   +43.6     0         \-      0         \-   35,989 cells      top placement runs 
 bulwark_fe  F    placement   +53.7     0         \-      0         \-   35,989 cells      top placement runs 
+port_group  S11  sign-off    +128.0    0         +17.2   0         0    5,121             partition sign-off
+bulwark_fe  E    route       +77.1     0         +25.0   0         3    \-                top routing runs
+bulwark_fe  F2   route       +33.9     0         +24.9   0         0    \-                top routing runs
+bulwark_fe  G    route       +77.5     0         +12.0   0         0    \-                top routing runs
+bulwark_fe  H    route       +93.0     0         +8.8    0         0    7,265             top routing runs
 ==========  ===  ==========  ========  ========  ======  ========  ===  ================  ======================
 
 Runs P1 and A to D of the partition used FIFO_DEPTH 12. The depth was then
-set to 11 by the workload runs recorded in Crossing FIFO Depth Runs, and the partition's later
-runs are listed below as they are made.
+set to 11 by the workload runs recorded in Crossing FIFO Depth Runs, and run
+S11 is the partition's whole sign-off at that depth. The top's routing runs
+E to H read the depth-11 partition.
