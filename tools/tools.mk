@@ -79,23 +79,23 @@ build/bulwark_fe/synth/synth.v: tools/synth.tcl constraints/bulwark_fe_func.sdc 
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-# make eqcheck-LEVEL NETLIST=... proves any netlist of that level, the
+# make equivalence-LEVEL NETLIST=... proves any netlist of that level, the
 # synthesized one by default, against the RTL. At the top the partition and
 # the SRAMs are compared at their pins. The top's synthesis stages name the
 # partition without declaring it, so they are not given to the checker as hints.
 EQUIVALENCE_BUDGET_S ?= 3600
 
-.PHONY: eqcheck-port_group eqcheck-bulwark_fe
-eqcheck-port_group: NETLIST ?= build/port_group/synth/synth.v
-eqcheck-port_group:
+.PHONY: equivalence-port_group equivalence-bulwark_fe
+equivalence-port_group: NETLIST ?= build/port_group/synth/synth.v
+equivalence-port_group:
 	@echo "port_group: equivalence of $(NETLIST)"
 	@SYNTHESIS=$(SYNTHESIS) EQUIVALENCE=$(EQUIVALENCE) EQCHECK_THREADS=$(TOOL_THREADS) \
 		tools/eqcheck/run.sh port_group $(PORT_GROUP_FILES) \
 		$(NETLIST) build/port_group/eqcheck "core_clk pg_clk" "$(CELL_LIBS)" \
 		$(EQUIVALENCE_BUDGET_S) $(wildcard build/port_group/synth/stages)
 
-eqcheck-bulwark_fe: NETLIST ?= build/bulwark_fe/synth/synth.v
-eqcheck-bulwark_fe:
+equivalence-bulwark_fe: NETLIST ?= build/bulwark_fe/synth/synth.v
+equivalence-bulwark_fe:
 	@echo "bulwark_fe: equivalence of $(NETLIST)"
 	@SYNTHESIS=$(SYNTHESIS) EQUIVALENCE=$(EQUIVALENCE) EQCHECK_THREADS=$(TOOL_THREADS) \
 		EQCHECK_BLACKBOX=port_group \
