@@ -67,7 +67,7 @@ start bench_port_group signoff run signoff/port_group.toml --only lock,design,be
 # ----------------------------------------------------------------------------
 step synth_port_group  make synth-port_group
 step place_port_group  make place-port_group
-step eqcheck_port_group make eqcheck-port_group NETLIST=build/port_group/3_place.v
+step equivalence_port_group make equivalence-port_group NETLIST=build/port_group/3_place.v
 
 # ----------------------------------------------------------------------------
 # Constraints before routing at both levels
