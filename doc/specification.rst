@@ -821,7 +821,9 @@ reset_pg        each ``pg_rst_nN`` alone in mid-traffic, and once on an
 reset_mgmt      ``mgmt_rst_n`` alone during a request, and a request in the
                 first cycle after the reset ends
 buffer_full     two links starved of partner credits until the buffer
-                fills, then released, with no cell lost or corrupted
+                fills, then released, then three fills of the whole
+                buffer with 1 to 8 copies a cell at random, each drained
+                back to 256 free cells, with no cell lost or corrupted
 single_column   traffic and reads that leave free cells in one column only
 all_read        all four partitions reading at full rate while cells arrive
                 back to back
@@ -834,6 +836,17 @@ registers       every register, 64-bit group writes under traffic, counter
 protocol        broken cells and stray beats on the crossbar port, the error
                 counter and the credits returned for them
 ==============  ==============================================================
+
+The regional gates are checked by a gate monitor (``clock_gate_monitor``),
+which is bound to the kit's ICG cell and so attaches to all nine gates in the
+RTL and in a flattened netlist without hierarchical names. The idle_wake run
+arms it 50 core cycles into each of its idle waits, and a clock edge through
+any gate while it is armed fails the run. The RTL closes every gate within 2
+core cycles of the last transfer at a port. A gate whose test enable is high
+is not exempt, because the testbench holds ``scan_en`` low. A bind reaches
+inside the design, which the design's own testbench must not do, so the
+monitor runs in an extra testbench of the idle_wake run alone. It counts for
+coverage and mutants at both levels, but not at a release.
 
 10.2 RTL assertions
 -------------------

@@ -39,6 +39,14 @@ lef  = "build/port_group/views/port_group.lef"
 gds  = "build/port_group/final/6_final.gds"
 lib  = { slow = "build/port_group/views/port_group_slow.lib", typical = "build/port_group/views/port_group_typical.lib", fast = "build/port_group/views/port_group_fast.lib" }
 
+# Gate monitor on the idle windows, bound to the kit's ICG cell, which the
+# design's own bench may not reach
+[[extra_bench]]
+top       = "bulwark_fe_tb"
+files     = ["tb/bulwark_model.sv", "tb/crossbar_driver.sv", "tb/link_partner.sv", "tb/reach_driver.sv", "tb/register_master.sv", "tb/bulwark_fe_tb.sv", "tb/clock_gate_monitor.sv"]
+plusargs  = ["+test=idle_wake"]
+timescale = "1ns/1ps"
+
 # Scan is stitched after placement
 [[inserted]]
 hold   = { scan_en = 0 }

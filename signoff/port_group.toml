@@ -39,6 +39,20 @@ model = ["models/fakeram_256x128.sv"]
 name  = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
 
+# Gate monitor on the idle windows, bound to the kit's ICG cell, in the top's
+# bench around the partition
+[[extra_bench]]
+top       = "bulwark_fe_tb"
+files     = ["rtl/common/sram_buffer.sv", "rtl/common/sram_descriptor.sv", "rtl/common/sram_group.sv",
+             "rtl/top/crossbar_intake.sv", "rtl/top/pending_queue.sv", "rtl/top/reach_matrix.sv", "rtl/top/bitmap_split.sv",
+             "rtl/top/lookup_engine.sv", "rtl/top/cell_allocator.sv", "rtl/top/copy_counts.sv", "rtl/top/buffer_bank.sv",
+             "rtl/top/read_hub.sv", "rtl/top/descriptor_queue.sv", "rtl/top/register_port.sv", "rtl/top/register_map.sv",
+             "rtl/top/bulwark_fe.sv",
+             "tb/bulwark_model.sv", "tb/crossbar_driver.sv", "tb/link_partner.sv", "tb/reach_driver.sv", "tb/register_master.sv",
+             "tb/bulwark_fe_tb.sv", "tb/clock_gate_monitor.sv"]
+plusargs  = ["+test=idle_wake"]
+timescale = "1ns/1ps"
+
 # Partition port budgets, the top's wires taken out of the edge budgets
 [[timing.port]]
 name      = ["core_ready", "desc_*", "fetch_*", "beat_*"]

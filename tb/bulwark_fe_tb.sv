@@ -25,6 +25,10 @@ module bulwark_fe_tb;
   localparam int      AUDIT_GROUP = 1021;
   localparam realtime FOREVER     = 1.0e12;
 
+  // Every regional gate of the RTL closes within 2 core cycles of the last
+  // transfer at a port, so 50 cycles leave a wide margin.
+  localparam int      GATE_SETTLE = 50;
+
   localparam logic [15:0] REACH_BASE      = 16'h0800;
   localparam logic [15:0] CELLS_IN        = 16'h0900;
   localparam logic [15:0] CELLS_DROPPED   = 16'h0901;
@@ -1288,9 +1292,20 @@ module bulwark_fe_tb;
     stall[link] = 1;
   endtask
 
+  // Mask of count links in a row from link first, wrapping after link 7
+  function automatic logic [7:0] link_run(int count, int first);
+    logic [15:0] doubled;
+    doubled = 16'(8'((1 << count) - 1)) << first;
+    return doubled[7:0] | doubled[15:8];
+  endfunction
+
   task automatic run_buffer_full();
     int          group [4];
     int          column [8];
+    int          mixed [LINKS * LINKS];
+    int          draw [2];
+    int          fewer;
+    bit          traffic_on;
     logic [31:0] value;
 
     set_matrix(ONE_LINK);
@@ -1357,6 +1372,54 @@ module bulwark_fe_tb;
       end
     join
     drain("buffer_full");
+    check_status_idle("whole buffer");
+
+    // Whole buffer with 1 to 8 copies a cell at random, three times, so that
+    // neighbouring cells differ in copy count. Group mixed[8(k-1)+l] reaches
+    // k links from link l on. STATUS is read after every fill, because a
+    // cell lost to a wrong count can be freed again by a later one.
+    for (int count = 1; count <= LINKS; count++) begin
+      for (int first = 0; first < LINKS; first++) begin
+        mixed[LINKS * (count - 1) + first] = 128 + LINKS * (count - 1) + first;
+        group_write(mixed[LINKS * (count - 1) + first], spread(link_run(count, first)));
+      end
+    end
+    for (int round = 0; round < 3; round++) begin
+      note($sformatf("mixed copy counts, fill %0d", round));
+      stall      = '1;
+      traffic_on = 1;
+      fork
+        begin
+          // The smaller of two draws favours few copies, which keeps every
+          // descriptor queue below its 128 entries while the buffer fills.
+          while (traffic_on) begin
+            draw[0] = $urandom % LINKS;
+            draw[1] = $urandom % LINKS;
+            fewer   = draw[0] < draw[1] ? draw[0] : draw[1];
+            offer_once(mixed[LINKS * fewer + int'($urandom % LINKS)], 4);
+          end
+        end
+        begin
+          wait_intake_stopped(400, 20000, "mixed fill");
+          register_read(STATUS, value);
+          note($sformatf("intake stopped, STATUS %08x", value));
+          if (value[8:0] > 9'd16 || value[19:16] > 4'd8) begin
+            fail($sformatf("STATUS reads %08x with the buffer full of mixed cells", value));
+          end
+
+          // Single credits free a cell now and then, and the allocator then
+          // takes the last free words of the fullest column.
+          for (int i = 0; i < 48; i++) begin
+            release_one_credit($urandom % LINKS);
+            core_wait(4 + $urandom % 24);
+          end
+          traffic_on = 0;
+        end
+      join
+      stall = '0;
+      drain("mixed fill");
+      check_status_idle($sformatf("mixed fill %0d", round));
+    end
     check_counters("buffer_full");
     check_status_idle("buffer_full");
   endtask
@@ -1429,6 +1492,14 @@ module bulwark_fe_tb;
   // idle_wake: single events into an idle, gated slice
   // --------------------------------------------------------------------------
 
+  // Armed only after every regional gate has had time to close
+  task automatic idle_wait(int cycles);
+    core_wait(GATE_SETTLE);
+    idle_window = 1;
+    core_wait(cycles - GATE_SETTLE);
+    idle_window = 0;
+  endtask
+
   task automatic run_idle_wake();
     int      group [2];
     int      burst_group;
@@ -1444,15 +1515,15 @@ module bulwark_fe_tb;
 
     // One cell into an idle slice
     note("one cell into an idle slice");
-    core_wait(600);
+    idle_wait(600);
     send(group[0]);
     drain("first cell");
 
     // Group write while idle, then a cell that needs it
     note("group write while idle");
-    core_wait(600);
+    idle_wait(600);
     group_write(group[1], spread(8'h66));
-    core_wait(600);
+    idle_wait(600);
     send(group[1]);
     drain("group write");
 
@@ -1463,7 +1534,7 @@ module bulwark_fe_tb;
     note("burst into idle links");
     burst_group = 1001;
     group_write(burst_group, '1);
-    core_wait(600);
+    idle_wait(600);
     for (int l = 0; l < LINKS; l++) begin
       first[l] = model.link_starts[l].size();
     end
@@ -1483,17 +1554,17 @@ module bulwark_fe_tb;
 
     // Reachability update while idle
     note("reachability update while idle");
-    core_wait(600);
+    idle_wait(600);
     u_reach.set_row(1, matrix_row(ONE_LINK, 1) | matrix_row(ONE_LINK, 7));
     u_reach.set_row(7, '0);
     wait_reach();
-    core_wait(600);
+    idle_wait(600);
     send(group[0]);
     send(group[1]);
     drain("reachability update");
 
     // Register read while idle
-    core_wait(600);
+    idle_wait(600);
     check_counters("idle_wake");
     check_reach_registers("idle_wake");
     group_check(group[1]);
@@ -1791,7 +1862,7 @@ module bulwark_fe_tb;
 
   // Watchdog
   initial begin
-    #(60000.0 * period_ns);
+    #(100000.0 * period_ns);
     fail($sformatf("watchdog: test %s stuck at %s after %0d core cycles (crossbar %0d cells waiting, %0d credits, xbar_ready %b, link_ready %b, %0d cells incomplete)",
                    test_name, step, core_cycles, u_crossbar.waiting(), u_crossbar.credits, xbar_ready, link_ready, model.active.size()));
   end
