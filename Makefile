@@ -44,8 +44,14 @@ early: place-port_group synth-bulwark_fe
 	$(SIGNOFF) run signoff/bulwark_fe.toml --early build/bulwark_fe/synth/synth.v --out build/signoff/early_bulwark_fe
 
 # ----------------------------------------------------------------------------
+# Bump sites of the top, the static drop's sources
+# ----------------------------------------------------------------------------
+signoff/bulwark_fe.bumps.toml: scripts/bump_sites.py
+	python3 scripts/bump_sites.py $@
+
+# ----------------------------------------------------------------------------
 # Whole sign-off, partition first
 # ----------------------------------------------------------------------------
-signoff: all checks
+signoff: all checks signoff/bulwark_fe.bumps.toml
 	$(SIGNOFF) run signoff/port_group.toml --out build/signoff/port_group_full
 	$(SIGNOFF) run signoff/bulwark_fe.toml --out build/signoff/bulwark_fe_full

@@ -109,10 +109,12 @@ in R0 or MX, because the kit's cells cannot be turned by 90 degrees.
 =======
 
 The slice has one supply, VDD, and one ground, VSS. At the top both enter on
-M9 at bump sites on a 50 um pitch per rail, about 48 sites per rail over the
-L (planned). The top's grid carries the supply through an M8 and M9 mesh, M5
-and M6 straps and M1 and M2 rails. Each partition has its supply pins on its
-M5 straps, which the top's grid reaches from above.
+M9 at bump sites on a 50 um pitch per rail, 79 for VDD and 69 for VSS over
+the L, each centred on a crossing of its rail's M8 and M9 straps. The
+package's bump map must keep these sites. The top's grid carries the supply
+through an M8 and M9 mesh, M5 and M6 straps and M1 and M2 rails. Each
+partition has its supply pins on its M5 straps, which the top's grid reaches
+from above.
 
 The static drop limit and its share between the levels are counted from the
 bump sites, as given with the power figures in the Bulwark-FE Specification,

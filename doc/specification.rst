@@ -760,10 +760,15 @@ fakeram_256x64     4      1.5 mW            6 mW
 Total                                      56 mW
 =================  =====  ===============  ==========
 
-The logic is estimated at 60 to 100 mW at 0.7 V, to be replaced by the figure
-from the workload run's activity. At 156 mW the slice draws about
-220 mA. The L holds about 48 bump sites per rail on the 50 um pitch, about
-4.6 mA each.
+The workload run's activity gives 161 mW for the whole slice at 0.7 V, SRAMs
+and partitions included, so the slice draws about 230 mA. The bumps of each
+rail lie on a 50 um pitch in both directions, each centred on a crossing of
+its own rail's M8 and M9 straps, where the via stack from M9 down to the rails
+is shortest. The VSS array is offset diagonally by 21.8 um from the VDD
+array, and no bump lies over the notch. The L holds 79 VDD and 69 VSS bumps,
+about 3 mA each. The drop analysis takes each bump's pad as 14.4 um of the M9
+strap under it, in five points, because M9 is thin and a single point at the
+pad's centre would count the pad's own spreading resistance as drop.
 
 The drop limit of 3% per rail is shared between the levels, because a
 partition's drop adds to the top's drop at its supply pins. A partition is

@@ -2,7 +2,7 @@
 # bulwark_fe.toml     Sign-off configuration of the top level
 # --------------------------------------------------------------------
 
-include = "signoff/bulwark_fe.limits.toml"
+include = ["signoff/bulwark_fe.limits.toml", "signoff/bulwark_fe.bumps.toml"]
 design  = "design.json"
 
 [files]
@@ -79,12 +79,3 @@ reason = "four-phase request and done levels of the register port"
 scheme = "qualified"
 from   = ["u_register_port.hold_write_q", "u_register_port.hold_address_q", "u_register_port.hold_data_q", "u_register_port.core_read_data_q"]
 reason = "request and read data held stable while the synchronized request or done level is up"
-
-# ----------------------------------------------------------------------------
-# Static drop sources
-# ----------------------------------------------------------------------------
-# Bump sites on M9 at a 50 um pitch for each rail, VSS offset by 25 um from
-# VDD, none over the notch; each point lies on an M9 strap of the grid.
-[power]
-sources.VDD = [["M9", 35.360, 12.15], ["M9", 35.360, 62.15], ["M9", 35.360, 112.15], ["M9", 35.360, 162.15], ["M9", 35.360, 212.15], ["M9", 35.360, 262.15], ["M9", 35.360, 312.15], ["M9", 35.360, 362.15], ["M9", 35.360, 412.15], ["M9", 85.360, 12.15], ["M9", 85.360, 62.15], ["M9", 85.360, 112.15], ["M9", 85.360, 162.15], ["M9", 85.360, 212.15], ["M9", 85.360, 262.15], ["M9", 85.360, 312.15], ["M9", 85.360, 362.15], ["M9", 85.360, 412.15], ["M9", 135.360, 12.15], ["M9", 135.360, 62.15], ["M9", 135.360, 112.15], ["M9", 135.360, 162.15], ["M9", 135.360, 212.15], ["M9", 135.360, 262.15], ["M9", 135.360, 312.15], ["M9", 135.360, 362.15], ["M9", 135.360, 412.15], ["M9", 185.360, 12.15], ["M9", 185.360, 62.15], ["M9", 185.360, 112.15], ["M9", 185.360, 162.15], ["M9", 185.360, 212.15], ["M9", 185.360, 262.15], ["M9", 185.360, 312.15], ["M9", 185.360, 362.15], ["M9", 185.360, 412.15], ["M9", 235.360, 12.15], ["M9", 235.360, 62.15], ["M9", 235.360, 112.15], ["M9", 235.360, 162.15], ["M9", 235.360, 212.15], ["M9", 235.360, 262.15], ["M9", 235.360, 312.15], ["M9", 235.360, 362.15], ["M9", 235.360, 412.15], ["M9", 285.360, 12.15], ["M9", 285.360, 62.15], ["M9", 285.360, 112.15], ["M9", 285.360, 162.15], ["M9", 285.360, 212.15], ["M9", 335.360, 12.15], ["M9", 335.360, 62.15], ["M9", 335.360, 112.15], ["M9", 335.360, 162.15], ["M9", 335.360, 212.15], ["M9", 385.360, 12.15], ["M9", 385.360, 62.15], ["M9", 385.360, 112.15], ["M9", 385.360, 162.15], ["M9", 385.360, 212.15], ["M9", 435.360, 12.15], ["M9", 435.360, 62.15], ["M9", 435.360, 112.15], ["M9", 435.360, 162.15], ["M9", 435.360, 212.15], ["M9", 485.360, 12.15], ["M9", 485.360, 62.15], ["M9", 485.360, 112.15], ["M9", 485.360, 162.15], ["M9", 485.360, 212.15], ["M9", 535.360, 12.15], ["M9", 535.360, 62.15], ["M9", 535.360, 112.15], ["M9", 535.360, 162.15], ["M9", 535.360, 212.15]]
-sources.VSS = [["M9", 32.160, 37.15], ["M9", 32.160, 87.15], ["M9", 32.160, 137.15], ["M9", 32.160, 187.15], ["M9", 32.160, 237.15], ["M9", 32.160, 287.15], ["M9", 32.160, 337.15], ["M9", 32.160, 387.15], ["M9", 82.160, 37.15], ["M9", 82.160, 87.15], ["M9", 82.160, 137.15], ["M9", 82.160, 187.15], ["M9", 82.160, 237.15], ["M9", 82.160, 287.15], ["M9", 82.160, 337.15], ["M9", 82.160, 387.15], ["M9", 132.160, 37.15], ["M9", 132.160, 87.15], ["M9", 132.160, 137.15], ["M9", 132.160, 187.15], ["M9", 132.160, 237.15], ["M9", 132.160, 287.15], ["M9", 132.160, 337.15], ["M9", 132.160, 387.15], ["M9", 182.160, 37.15], ["M9", 182.160, 87.15], ["M9", 182.160, 137.15], ["M9", 182.160, 187.15], ["M9", 182.160, 237.15], ["M9", 182.160, 287.15], ["M9", 182.160, 337.15], ["M9", 182.160, 387.15], ["M9", 232.160, 37.15], ["M9", 232.160, 87.15], ["M9", 232.160, 137.15], ["M9", 232.160, 187.15], ["M9", 232.160, 237.15], ["M9", 232.160, 287.15], ["M9", 232.160, 337.15], ["M9", 232.160, 387.15], ["M9", 282.160, 37.15], ["M9", 282.160, 87.15], ["M9", 282.160, 137.15], ["M9", 282.160, 187.15], ["M9", 332.160, 37.15], ["M9", 332.160, 87.15], ["M9", 332.160, 137.15], ["M9", 332.160, 187.15], ["M9", 382.160, 37.15], ["M9", 382.160, 87.15], ["M9", 382.160, 137.15], ["M9", 382.160, 187.15], ["M9", 432.160, 37.15], ["M9", 432.160, 87.15], ["M9", 432.160, 137.15], ["M9", 432.160, 187.15], ["M9", 482.160, 37.15], ["M9", 482.160, 87.15], ["M9", 482.160, 137.15], ["M9", 482.160, 187.15], ["M9", 532.160, 37.15], ["M9", 532.160, 87.15], ["M9", 532.160, 137.15], ["M9", 532.160, 187.15]]
