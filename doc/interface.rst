@@ -344,12 +344,12 @@ domain alone (``core_rst_n``) and in the first cycle after it.
 ===================  ====================================  ====================================
 Port                 During the reset                      After the reset
 ===================  ====================================  ====================================
-xbar_ready           low                                   high no later than the second cycle
+xbar_ready           low                                   high from the third core_clk edge
 xbar_credit          low                                   8 initial pulses, none before
                                                            ``xbar_ready`` is high
 xbar inputs          ignored, a cell in progress is lost   a cell may start in the cycle after
                                                            the first credit pulse
-reach_ready          low                                   high no later than the second cycle
+reach_ready          low                                   high from the third core_clk edge
 reach inputs         ignored                               captured from the first cycle with
                                                            ``reach_ready`` high
 linkN_ready          low within 5 pg_clk cycles of the     high within 10 pg_clk cycles, when
@@ -360,6 +360,15 @@ linkN_credit         counted                               counted
 mgmt_req             waits, not acknowledged               the waiting request is carried out
 mgmt_ack             no request acknowledged               high once the request is done
 ===================  ====================================  ====================================
+
+The core_clk edges are counted from the release of ``core_rst_n``, the first
+being the first rising edge after it. Each link path's reset ends at the sixth
+core_clk edge after the release, or, when its port group's own reset ends
+later, at the third core_clk edge after the second pg_clk edge that follows
+``pg_rst_nN``'s release. ``linkN_ready`` rises at the third edge of its
+pg_clk after the path reset ends. The testbench checks these counts
+exactly. In silicon each synchronizer on the way may add one edge, within the
+bounds of the table.
 
 Every cell in the slice is lost, and the buffer, the queues, the matrix, the
 counters and the crossbar credits restart from zero. The group table keeps
