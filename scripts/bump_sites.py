@@ -8,7 +8,8 @@
 Each rail has a bump on a 50 um pitch in x and y, centred on a crossing of
 its own M8 and M9 straps, and the VSS array is offset diagonally from the
 VDD array. A bump's 14.4 um pad is modelled as five 1.6 um points along the
-M9 strap under it. No bump lies over the PLL notch.
+M9 strap under it, less any point past the strap's end. No bump lies over
+the PLL notch.
 """
 
 import argparse
@@ -21,20 +22,31 @@ NOTCH_X      = 275.2
 NOTCH_Y      = 220.3
 BUMP_PITCH   = 50.0
 PAD_POINTS   = (-6.4, -3.2, 0.0, 3.2, 6.4)
-PAD_HALF     = 8.0
+POINT_HALF   = 0.8
+PAD_HALF     = 7.2
+
+# Ends of the M9 straps, inside the core's rows
+STRAP_BOTTOM = 2.151
+STRAP_TOP    = 438.489
+NOTCH_STRAP_TOP = 219.420
 
 # First strap centre of each rail on M8 (y) and M9 (x)
 FIRST_STRAP  = {"VDD": 10.36, "VSS": 32.16}
+
+
+def strap_top(x):
+    """Upper end of the M9 strap at x."""
+    return NOTCH_STRAP_TOP if x + POINT_HALF > NOTCH_X else STRAP_TOP
 
 
 def sites(first):
     """Bump centres of one rail inside the L outline."""
     result = []
     x = first
-    while x + 0.8 <= DIE_WIDTH:
+    while x + POINT_HALF <= DIE_WIDTH:
         y = first
         while y + PAD_HALF <= DIE_HEIGHT:
-            in_notch = x + 0.8 > NOTCH_X and y + PAD_HALF > NOTCH_Y
+            in_notch = x + POINT_HALF > NOTCH_X and y + PAD_HALF > NOTCH_Y
             if not in_notch:
                 result.append((x, y))
             y += BUMP_PITCH
@@ -43,8 +55,14 @@ def sites(first):
 
 
 def points(rail):
-    """Source points of one rail, five along each pad."""
-    return [("M9", x, y + offset) for x, y in sites(FIRST_STRAP[rail]) for offset in PAD_POINTS]
+    """Source points of one rail, up to five along each pad."""
+    result = []
+    for x, y in sites(FIRST_STRAP[rail]):
+        for offset in PAD_POINTS:
+            centre = y + offset
+            if centre - POINT_HALF >= STRAP_BOTTOM and centre + POINT_HALF <= strap_top(x):
+                result.append(("M9", x, centre))
+    return result
 
 
 def main():
@@ -60,7 +78,7 @@ def main():
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     for rail in ("VDD", "VSS"):
-        print(f"{rail}: {len(sites(FIRST_STRAP[rail]))} bumps", file=sys.stderr)
+        print(f"{rail}: {len(sites(FIRST_STRAP[rail]))} bumps, {len(points(rail))} points", file=sys.stderr)
 
 
 if __name__ == "__main__":
