@@ -776,18 +776,17 @@ about 94 um across and takes its supply on its own M5 straps directly below
 the top's mesh, so it is given 0.5% (3.5 mV at 0.7 V). The top takes 2.5%
 (17.5 mV at 0.7 V).
 
-The sign-off of partition run D reports 10.6 mW and a static drop of 0.147%
-(1.03 mV), within the partition's share. The top's drop has not been
-analysed yet, and the logic power of the workload run's activity has not
-been taken into the figures above.
+The partition's sign-off of run I reports 10.08 mW and a static drop of
+0.169%, within its share. The top's static-drop run of run I reports 1.91%
+(13.3 mV) on VSS and 1.64% on VDD, within the top's share.
 
 9.8 Cell mix
 ------------
 
 SLVT cells may make up at most 28% of the cells at each level, which holds
-the die leakage budget. The SLVT check counts 0.8% of the slice's cells at
-placement, 2.6% of the top's own cells and 0.1% of the partition's. It was
-run on the placed netlists of top placement run F and partition run D.
+the die leakage budget. The SLVT check counts 1.1% of the slice's cells at
+placement, 3.2% of the top's own cells and 0.0% of the partition's (8
+cells). It was run on the placed netlists of run I.
 
 10 Verification and sign-off
 ============================

@@ -39,9 +39,13 @@ bulwark_fe  E    route       +77.1     0         +25.0   0         3    \-      
 bulwark_fe  F2   route       +33.9     0         +24.9   0         0    \-                top routing runs
 bulwark_fe  G    route       +77.5     0         +12.0   0         0    \-                top routing runs
 bulwark_fe  H    route       +93.0     0         +8.8    0         0    7,265             top routing runs
+port_group  I    sign-off    +128.0    0         +17.2   0         0    5,121             partition sign-off
+bulwark_fe  I    sign-off    +94.0     0         +8.7    0         0    7,394             top routing runs
 ==========  ===  ==========  ========  ========  ======  ========  ===  ================  ======================
 
 Runs P1 and A to D of the partition used FIFO_DEPTH 12. The depth was then
 set to 11 by the workload runs recorded in Crossing FIFO Depth Runs, and run
 S11 is the partition's whole sign-off at that depth. The top's routing runs
-E to H read the depth-11 partition.
+E to H read the depth-11 partition. Run I is both levels rebuilt by make from
+an empty build folder with the committed flow, and signed off with the new
+tests and the top's bump sites on the mesh.

@@ -53,6 +53,8 @@ F    core_clk pin on an M7 track,     route       +33.9    0    +24.9   0       
 G    gates padded only below the      sign-off,   +77.5    0    +12.0   0         0    \-
      latest by a whole buffer         timing
 H    a buffer at every port           sign-off    +93.0    0    +8.8    0         0    7,265
+I    H rebuilt from an empty build    sign-off    +94.0    0    +8.7    0         0    7,394
+     folder, bump sites on the mesh
 ===  ===============================  ==========  =======  ===  ======  ========  ===  =======
 
 Runs A and B used the partition's views of FIFO_DEPTH 12, and the later runs
@@ -75,6 +77,7 @@ E    217.1-242.7  25.6    451.7       45.9        471.6
 F    240.5-258.1  17.6    453.1       48.0        476.6
 G    233.7-253.6  19.9    435.7       58.7        472.3
 H    232.4-241.4  8.9     434.9       47.0        460.1
+I    235.9-242.5  6.7     431.1       58.6        468.1
 ===  ===========  ======  ==========  ==========  ===========
 
 3 Cause and fix
@@ -252,12 +255,135 @@ Two checks failed for reasons outside the layout::
 The reset crossing into the partitions needs its entry in the sign-off
 configuration, and the mutants need testbench runs that catch them.
 
-7 Not checked
+7 Run I
+=======
+
+Run I is the committed flow, the same as run H's, run by make from an empty
+build folder. Its synthesis gave 35,994 cells against run H's 35,980 from the
+same sources and settings, and every later stage moved with it. The cause of
+the difference was not traced. The trunk report of run I at the slow corner
+reads::
+
+   gate  g_bank_gate[0].u_gate.u_icg              217.5   254.3   235.9     550.9    294    422.8    431.9    438.8
+   gate  u_gate_lookup.u_icg                      223.1   261.0   242.0     437.2   6663    409.5    431.1    449.8
+   gate  u_port_group0/u_core_clock_gate.u_icg    220.9   260.9   240.9     199.5   6647    439.0    442.2    459.6
+   PASS  gate_spread              6.7   <= 25.0
+   PASS  insertion_max          468.1   <= 600.0
+   PASS  slice_skew              58.6   <= 100.0
+
+Flat timing of run I gives the following worst figures, in ps.
+
+=====  ======  =========  ========  ===============  ==============
+Mode   Corner  core_clk   core_clk  pg_clk0 to 3     mgmt_clk
+               setup      hold      setup / hold     setup / hold
+=====  ======  =========  ========  ===============  ==============
+func   SS      +87.9      +2.6      +188.8 / +66.7   +784.3 / +71.8
+func   FF      +253.7     +9.7      +483.8 / +24.1   +900.4 / +25.1
+shift  SS      +5,537.9   +2.6      +5,545.7 / +66.7 +5,106.9 / +71.8
+shift  FF      +5,752.7   +9.7      +5,770.1 / +24.1 +5,438.8 / +25.1
+=====  ======  =========  ========  ===============  ==============
+
+The core_clk hold slack inside the flat run (+2.6 ps at SS) is 6 ps under the
+top's own sign-off figure, because the partitions' Liberty views hide their
+inside paths from the top.
+
+8 Sign-off of run I
+===================
+
+The first whole sign-off of run I, with every check but the testbench
+group, failed on the static drop of VSS::
+
+   FAIL  ir           1 of 2 items passed, 4987 s
+         fail drop/VSS: 5.2829 % (at most 2.5), 37 mV at g_bank[2].u_bank.g_column[1].u_macro.u_macro (392.897, 31.728)
+
+VDD read 2.29%. The map of the drop showed about 25 mV on VSS over the whole
+die, against about 10 mV on VDD, and 24 mV at cells 5 um from a VSS bump. The
+sign-off command takes M9 at 0.4 ohm a square. Every VSS bump sat 5 um along
+its 1.6 um M9 strap from the nearest crossing with an M8 VSS strap, and was a
+single 1.6 um point, so the strap carried each bump's 3 to 4 mA over up to
+20 um. The VDD bumps sat 1.8 um from their crossings. The bump sites are now
+written by ``scripts/bump_sites.py``: each rail's bumps are centred on
+crossings of their own M8 and M9 straps on a 50 um pitch, and each pad is
+14.4 um of the strap in five points. The same static analysis on run I's
+routed database, with the new sites, gave the following figures.
+
+=====  =============  =============
+Rail   Old sites      New sites
+=====  =============  =============
+VDD    2.29%          1.64%
+VSS    5.28%          1.91%
+=====  =============  =============
+
+The testbench, coverage and mutant checks were then run together with the
+rest in the whole sign-off of run I below.
+
+The whole sign-off of run I then ran every check in both modes at every
+corner, with its figures written to the record table. Every check passed but
+the static drop, whose VSS half could not run::
+
+   PASS  bench        19 of 19 items passed, 366 s
+   PASS  coverage     3 of 3 items passed, 378 s
+   PASS  gatesim      22 of 22 items passed, 903 s
+   PASS  mutants      2 of 2 items passed, 1156 s
+         note: all: 76.7% by the design's own bench alone, which is what binds at a release
+   PASS  lvs          7 of 7 items passed, 1459 s
+   PASS  crossings    6 of 6 items passed, 1630 s
+   PASS  drc          3 of 3 items passed, 2619 s
+   PASS  slack        39 of 39 items passed, 4589 s
+   PASS  power        8 of 8 items passed, 5205 s
+   PASS  routing      6 of 6 items passed, 6561 s
+   ERROR ir           1 of 2 items passed, 7067 s
+         error drop/VSS: power.sources: ['M9', 32.16, 438.56] lies on no wire of VSS
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF FAIL bulwark_fe (not signed off): 28 passed; failed: ir; not applicable:
+     frozen, antenna, rebuilt, faults, record
+
+The top row of VSS bumps (y = 432.16 um) put its pad's upper point past the
+end of the M9 strap at 438.49 um. The own trial had taken that point's box,
+which still overlaps the strap, while the sign-off command needs the point
+itself on a wire. The generator now leaves out any pad point past its strap's
+end, which takes one point from each of the five bumps of that row (340 VSS
+points instead of 345).
+
+The static drop was then run alone on the same layout with the corrected
+points, and passed::
+
+   PASS  ir           2 of 2 items passed, 2058 s
+         note: static, with ideal supplies: VDD at the 395 points of power.sources; VSS at the 340 points of power.sources
+
+The drop is 13.3 mV (1.91%) on VSS and 1.64% on VDD, against 2.5%. A whole
+sign-off run of the top with these points has not been made.
+
+The main figures of the whole run are listed in the following table.
+
+================================  ==========================================
+Figure                            Value
+================================  ==========================================
+Synthesized cells                 35,994 (124,118 with the four partitions)
+Placed cells                      56,016, 31.5% of the core
+Setup slack, func, SS / TT / FF   +94.0 / +206.5 / +246.4 ps
+Hold slack, func, SS / TT / FF    +8.7 / +11.4 / +12.0 ps
+Setup slack, shift, SS            +5,117.1 ps
+core_clk latency, skew            432.8 ps, 61.5 ps (the top's own registers)
+Clock-pin slew                    50.7 ps
+Power, workload                   161.4 mW (138.7 mW of it in the SRAMs)
+Mutants caught                    26 of 30, 20 of 20 control
+Coverage, lines and branches      100%, 100%
+================================  ==========================================
+
+The mutants that the design's own testbench catches are 23 of 30 (76.7%),
+because the gate monitor that catches survivors 1, 12 and 16 is an extra
+testbench, which does not count at a release. Survivors 4, 18, 24 and 31
+remain: a link choice between two links that both keep 100 Gb/s, a pointer
+without reset that is read only with its valid, bit 63 of the first beat,
+which the partition always overwrites with the sub-bitmap, and a copy count
+whose reset is missed but which is always set before use.
+
+9 Not checked
 =============
 
-The sign-off configuration names no bump sites as sources of the static
-drop, so the drop is judged from the grid's M9 pins. The DRC deck ran on 504
-of the die's 2,520 windows. The
+The DRC deck ran on 504 of the die's 2,520 windows. The
 partition's figures in the trunk report are those of its own database, and
 its enable slack is its own. The top's abstract was written but has not been
 read by any other design.

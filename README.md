@@ -11,8 +11,12 @@ every link that has destinations to serve. It is hardened in ASAP7 at a
 
 ![Top-level floorplan after global placement](doc/images/bulwark_fe.png)
 
-The design is **not signed off**. The RTL is frozen (see below), and the
-figures here come from the commit that declares the freeze.
+The partition is signed off (SIGNOFF PASS). The top is **not signed off**:
+its whole sign-off passed every check but the static drop, whose VSS half
+stopped on a bump point placed past the end of its strap. With that point
+taken out, the static drop passed in a run of its own (1.91% on VSS and
+1.64% on VDD, 2.5% allowed), but no whole run of the top has yet passed.
+The RTL is frozen (see below).
 
 ## RTL freeze
 
@@ -27,47 +31,65 @@ left free for the PLL, and the partition is 91.8 x 91.8 um at
 
 The table gives each target of the specification against the latest
 measured figure and the run that gave it (runs/README.rst lists the runs).
+Run I is the layout of both levels that `make` built from an empty build
+folder at commit 73d90cc. The RTL, constraints and flow are unchanged since,
+and the whole sign-off runs of run I read the testbench and sign-off
+configuration of commit c14b0d6.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Intake throughput (`FIGURE intake_gbps`) | >= 256 Gb/s | 256.00 | testbench workload, RTL |
-| Lowest link throughput (`FIGURE link_gbps`) | >= 100 Gb/s | 100.00 | testbench workload, RTL |
+| Intake throughput (`FIGURE intake_gbps`) | >= 256 Gb/s | 256.00 | top sign-off of run I, testbench workload |
+| Lowest link throughput (`FIGURE link_gbps`) | >= 100 Gb/s | 100.00 | top sign-off of run I, testbench workload |
 | Intake to first descriptor | <= 9 cycles | 5 cycles | own latency check, RTL |
-| Top cells (synthesis) | <= 54,000 (1.5 x 36,000) | 35,980 | top routing run H |
-| Partition cells (synthesis) | <= 63,000 (1.5 x 42,000) | 22,046 | partition sign-off at depth 11 |
-| SLVT share of cells | <= 28% | 0.8% of the slice | own SLVT check, placed netlists |
-| core_clk flops behind a regional gate | >= 90% | 98.8% | own gating check, placed netlists |
-| Trunk: gate arrival after the pin | 200-260 ps | 232.4-241.4 ps | top routing run H, trunk report at SS |
-| Trunk: spread of the nine gates | <= 25 ps | 8.9 ps | top routing run H, trunk report at SS |
-| core_clk insertion delay, any sink | <= 600 ps | 460.1 ps | top routing run H, trunk report at SS |
-| core_clk skew across the slice | <= 100 ps | 47.0 ps | top routing run H, trunk report at SS |
-| pg_clk insertion delay / skew per partition | <= 350 / 80 ps | 136.9 mean / 19.9 ps worst clock skew | partition sign-off at depth 11 |
-| Partition setup / hold, both modes, SS TT FF | >= 0 ps | +128.0 / +17.2 ps | partition sign-off at depth 11 |
-| Top setup / hold, sign-off timing | >= 0 ps | +93.0 / +8.8 ps | top routing run H (sign-off timing sessions) |
-| Flat timing, core_clk setup / hold | >= 0 ps | +87.0 / +6.0 ps (SS) | own flat timing, run H with the depth-11 partition |
-| Static IR drop, partition | <= 0.5% | 0.169% | partition sign-off at depth 11 |
-| Static IR drop, top | <= 2.5% | not reported yet | top sign-off of run H still running |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN (mutants 73.3%, 85% needed) | partition sign-off at depth 11 |
-| Sign-off, top | SIGNOFF PASS | no verdict yet; crossings and mutants failed | top sign-off of run H, incomplete |
+| Top cells (synthesis) | <= 54,000 (1.5 x 36,000) | 35,994 | top sign-off of run I |
+| Partition cells (synthesis) | <= 63,000 (1.5 x 42,000) | 22,046 | partition sign-off of run I |
+| SLVT share of cells | <= 28% | 1.1% of the slice | own SLVT check, run I placed netlists |
+| core_clk flops behind a regional gate | >= 90% | 98.8% | own gating check, run I placed netlists |
+| Trunk: gate arrival after the pin | 200-260 ps | 235.9-242.5 ps | run I, trunk report at SS |
+| Trunk: spread of the nine gates | <= 25 ps | 6.7 ps | run I, trunk report at SS |
+| core_clk insertion delay, any sink | <= 600 ps | 468.1 ps | run I, trunk report at SS |
+| core_clk skew across the slice | <= 100 ps | 58.6 ps | run I, trunk report at SS |
+| pg_clk insertion delay / skew per partition | <= 350 / 80 ps | 136.9 mean / 19.9 ps worst clock skew | partition sign-off of run I |
+| Partition setup / hold, both modes, SS TT FF | >= 0 ps | +128.0 / +17.2 ps | partition sign-off of run I |
+| Top setup / hold, both modes, SS TT FF | >= 0 ps | +94.0 / +8.7 ps | top sign-off of run I |
+| Flat timing, core_clk setup / hold | >= 0 ps | +87.9 / +2.6 ps (SS) | own flat timing, run I |
+| Static IR drop, partition | <= 0.5% | 0.169% | partition sign-off of run I |
+| Static IR drop, top | <= 2.5% | 1.91% (VSS), 1.64% (VDD) | static-drop run of run I with the corrected bump points |
+| Mutants caught, partition / top | >= 26 of 30, 14 of 20 control | 28 / 26 of 30, 20 / 20 of 20 control | sign-off of run I |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS | partition sign-off of run I |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, ir stopped on a bump point (passed alone since) | top sign-off of run I |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface and the review table (doc/), the
 full RTL of both levels (frozen), the self-checking testbench with its
-reference model (all eleven runs pass, 100% of lines and branches), both
-levels through synthesis, floorplan, power grid, scan, placement, clock
-trees, routing and GDS, the partition's views, the top's L-shaped abstract,
-and the project's own checks (latency, SLVT and gating shares, scan shift,
-four-state reset, trunk report, flat timing, floorplan), each seen to fail
-on a bad input in tests/cases.
+reference model (eleven runs, all passing, 100% of lines and branches) and
+the gate monitor, both levels through synthesis, floorplan, power grid,
+scan, placement, clock trees, routing and GDS, the partition's views, the
+top's L-shaped abstract, the project's own checks (latency, SLVT and gating
+shares, scan shift, four-state reset, trunk report, flat timing, floorplan),
+each seen to fail on a bad input, and the partition's whole sign-off.
 
-Open, each in signoff/pending with its figure: the mutant bar at both levels
-(22 of 30 caught, 26 needed; most survivors only hold a clock gate open).
-Open and not yet listed there because the run had not ended: the top's whole
-sign-off (the crossing entry for the partitions' raw reset pins was added
-after that run started, and IR drop with bump sources, routing and timing
-checks had not reported). DRC of the top covered 504 of 2,520 windows, as the
-sign-off command samples a die of this size.
+Open: a whole sign-off run of the top that passes. The last one (run I) failed
+only in the static drop, on the bump point named above. The drop itself then
+passed alone, but a whole run takes over two hours and was not repeated.
+signoff/pending is empty, because no check is known to fail.
+
+Weaknesses that the sign-off command does not judge today:
+
+- The mutant bars are met with the gate monitor, an extra testbench that
+  binds to the kit's clock-gate cell and does not count at a release. The
+  design's own testbench alone catches 22 of 30 mutants at the partition and
+  23 of 30 at the top, under the release bar of 26. The mutants that only
+  the monitor catches hold a regional clock gate open, or (partition mutant
+  7) leave a link's FIFO fill one beat high at rest, which no port shows.
+- The top synthesized to 35,994 cells in run I and to 35,980 in run H from
+  the same sources and settings. The cause was not traced.
+- The DRC deck ran on 504 of the top's 2,520 windows, as the sign-off command
+  samples a die of this size.
+- The static drop is checked by the sign-off command alone. The project has
+  no drop analysis of its own, because it writes no copy of a sign-off
+  check.
 
 ## Using the repository
 
