@@ -35,10 +35,11 @@ CELL_LIBS := $(foreach vt,RVT LVT SLVT, \
 MACRO_LIBS := $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeram_256x64, \
 	$(ASAP7_LIB_DIR)/$(macro).lib)
 
-# The top reads the partition as a black box until its slow view exists
-PORT_GROUP_LIB ?= $(firstword $(wildcard \
-	build/port_group/views/port_group_SS.lib \
-	build/port_group/views/port_group_slow.lib))
+# The top is synthesized against the partition's slow view, which the
+# partition's views stage writes first. A fixed path, so that one make from
+# an empty build folder gives the same netlist as a second one; an early run
+# reads the partition as a black box with PORT_GROUP_LIB= on the command line.
+PORT_GROUP_LIB ?= build/port_group/views/port_group_slow.lib
 
 # ----------------------------------------------------------------------------
 # Synthesis
