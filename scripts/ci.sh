@@ -72,7 +72,7 @@ step equivalence_port_group make equivalence-port_group NETLIST=build/port_group
 # ----------------------------------------------------------------------------
 # Constraints before routing at both levels
 # ----------------------------------------------------------------------------
-step synth_bulwark_fe  make synth-bulwark_fe
+step synth_bulwark_fe  make synth-bulwark_fe PORT_GROUP_LIB=
 step early_port_group  signoff run signoff/port_group.toml --early build/port_group/3_place.def --out build/ci/so_early_port_group
 step early_bulwark_fe  signoff run signoff/bulwark_fe.toml --early build/bulwark_fe/synth/synth.v --out build/ci/so_early_bulwark_fe
 
