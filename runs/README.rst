@@ -41,11 +41,15 @@ bulwark_fe  G    route       +77.5     0         +12.0   0         0    \-      
 bulwark_fe  H    route       +93.0     0         +8.8    0         0    7,265             top routing runs
 port_group  I    sign-off    +128.0    0         +17.2   0         0    5,121             partition sign-off
 bulwark_fe  I    sign-off    +94.0     0         +8.7    0         0    7,394             top routing runs
+bulwark_fe  J    sign-off    +93.0     0         +8.8    0         0    7,265             top routing runs
 ==========  ===  ==========  ========  ========  ======  ========  ===  ================  ======================
 
-Runs P1 and A to D of the partition used FIFO_DEPTH 12. The depth was then
-set to 11 by the workload runs recorded in Crossing FIFO Depth Runs, and run
-S11 is the partition's whole sign-off at that depth. The top's routing runs
-E to H read the depth-11 partition. Run I is both levels rebuilt by make from
-an empty build folder with the committed flow, and signed off with the new
-tests and the top's bump sites on the mesh.
+Runs P1 and A to D of the partition used FIFO_DEPTH 12. The depth was then set
+to 11 by the workload runs recorded in Crossing FIFO Depth Runs, and run S11
+is the partition's whole sign-off at that depth. The top's routing runs E to H
+read the depth-11 partition. Run I is both levels rebuilt by make from an
+empty build folder with the committed flow, and signed off with the new tests
+and the top's bump sites on the mesh. Run J is the top rebuilt by a second
+make on run I's build folder, which synthesized it against the partition's
+slow view as run H had; its whole sign-off passed, and one make from an empty
+build folder now gives its netlist.

@@ -55,6 +55,8 @@ G    gates padded only below the      sign-off,   +77.5    0    +12.0   0       
 H    a buffer at every port           sign-off    +93.0    0    +8.8    0         0    7,265
 I    H rebuilt from an empty build    sign-off    +94.0    0    +8.7    0         0    7,394
      folder, bump sites on the mesh
+J    a second make on run I's build   sign-off    +93.0    0    +8.8    0         0    7,265
+     folder, the same files
 ===  ===============================  ==========  =======  ===  ======  ========  ===  =======
 
 Runs A and B used the partition's views of FIFO_DEPTH 12, and the later runs
@@ -78,6 +80,7 @@ F    240.5-258.1  17.6    453.1       48.0        476.6
 G    233.7-253.6  19.9    435.7       58.7        472.3
 H    232.4-241.4  8.9     434.9       47.0        460.1
 I    235.9-242.5  6.7     431.1       58.6        468.1
+J    232.4-241.4  8.9     434.9       47.0        460.1
 ===  ===========  ======  ==========  ==========  ===========
 
 3 Cause and fix
@@ -260,8 +263,8 @@ configuration, and the mutants need testbench runs that catch them.
 
 Run I is the committed flow, the same as run H's, run by make from an empty
 build folder. Its synthesis gave 35,994 cells against run H's 35,980 from the
-same sources and settings, and every later stage moved with it. The cause of
-the difference was not traced. The trunk report of run I at the slow corner
+same sources and settings, and every later stage moved with it. Section 9
+gives the cause. The trunk report of run I at the slow corner
 reads::
 
    gate  g_bank_gate[0].u_gate.u_icg              217.5   254.3   235.9     550.9    294    422.8    431.9    438.8
@@ -380,8 +383,71 @@ without reset that is read only with its valid, bit 63 of the first beat,
 which the partition always overwrites with the sub-bitmap, and a copy count
 whose reset is missed but which is always set before use.
 
-9 Not checked
-=============
+9 Run J and its sign-off
+========================
+
+Run J is the build folder of run I after one more make with the same files.
+That make synthesized the top again, because the partition's slow view was
+now newer than the top's netlist, and took the top through every stage once
+more. The top's synthesis named the partition's view by a wildcard, which
+make expands when it starts. From an empty build folder the view did not
+exist yet, so run I's top read the partition as a black box (35,994 cells);
+the second make read the view (35,980 cells, as in run H). A repeat of each
+synthesis gave the same counts, and the repeat against the view the same
+netlist hash. The view is now a prerequisite by its fixed path. One make
+from an empty build folder at commit bacc405 then gave run J's top netlist
+and the final DEF of both levels byte for byte (equal SHA-256), and a second
+make there rebuilt nothing. It also wrote the partition's picture afresh; the
+committed one had been drawn from an older placement and was replaced. Run J's layout matches
+run H's in every figure that both list: the trunk report and the flat timing
+tables of sections 4 and 5 read the same.
+
+The whole sign-off of run J, in both modes at every corner with its figures
+written to the record table, passed every check::
+
+   PASS  bench        19 of 19 items passed, 440 s
+   PASS  coverage     3 of 3 items passed, 463 s
+   PASS  gatesim      22 of 22 items passed, 968 s
+   PASS  crossings    6 of 6 items passed, 1062 s
+   PASS  mutants      2 of 2 items passed, 1193 s
+         note: all: 76.7% by the design's own bench alone, which is what binds at a release
+   PASS  lvs          7 of 7 items passed, 2617 s
+   PASS  drc          3 of 3 items passed, 3286 s
+         note: the deck ran on 504 of the die's 2520 windows; --seed draws others
+   PASS  power        8 of 8 items passed, 3702 s
+   PASS  slack        39 of 39 items passed, 4265 s
+   PASS  clocks       16 of 16 items passed, 5299 s
+   PASS  ir           2 of 2 items passed, 6350 s
+   PASS  routing      6 of 6 items passed, 7126 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS bulwark_fe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The main figures of the run are listed in the following table.
+
+================================  ==========================================
+Figure                            Value
+================================  ==========================================
+Synthesized cells                 35,980 (124,104 with the four partitions)
+Placed cells                      55,468, 31.4% of the core
+Setup slack, func, SS / TT / FF   +93.0 / +200.5 / +253.6 ps
+Hold slack, func, SS / TT / FF    +17.5 / +20.1 / +8.8 ps
+Setup slack, shift, SS            +5,186.1 ps
+Port-register clock skew          19.5 ps at SS (50 ps allowed)
+Clock-pin slew                    48.1 ps at TT (60 ps allowed)
+Static drop, VDD / VSS            1.79% / 1.99% (13.9 mV), 2.5% allowed
+Power, workload                   161.3 mW (138.7 mW of it in the SRAMs)
+Mutants caught                    26 of 30, 20 of 20 control
+Coverage, lines and branches      100%, 100%
+================================  ==========================================
+
+The worst setup path runs from xbar_data[178] into the intake register, and
+the worst hold path at FF from u_register_map.staged_low_q[22] to a group
+table's write data. The survivors are those of run I (4, 18, 24 and 31),
+and the design's own testbench alone catches 23 of 30.
+
+10 Not checked
+==============
 
 The DRC deck ran on 504 of the die's 2,520 windows. The
 partition's figures in the trunk report are those of its own database, and

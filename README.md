@@ -11,12 +11,13 @@ every link that has destinations to serve. It is hardened in ASAP7 at a
 
 ![Top-level floorplan after global placement](doc/images/bulwark_fe.png)
 
-The partition is signed off (SIGNOFF PASS). The top is **not signed off**:
-its whole sign-off passed every check but the static drop, whose VSS half
-stopped on a bump point placed past the end of its strap. With that point
-taken out, the static drop passed in a run of its own (1.91% on VSS and
-1.64% on VDD, 2.5% allowed), but no whole run of the top has yet passed.
-The RTL is frozen (see below).
+![Partition after global placement](doc/images/port_group.png)
+
+Both levels are signed off: the whole sign-off run of the partition (run I)
+and of the top (run J) each end in SIGNOFF PASS, in both modes at every
+corner. The release bars are not met, because the design's own testbench
+alone catches fewer mutants than they ask (see the weaknesses below). The
+RTL is frozen (see below).
 
 ## RTL freeze
 
@@ -32,32 +33,37 @@ left free for the PLL, and the partition is 91.8 x 91.8 um at
 The table gives each target of the specification against the latest
 measured figure and the run that gave it (runs/README.rst lists the runs).
 Run I is the layout of both levels that `make` built from an empty build
-folder at commit 73d90cc. The RTL, constraints and flow are unchanged since,
-and the whole sign-off runs of run I read the testbench and sign-off
-configuration of commit c14b0d6.
+folder at commit 73d90cc; its partition is the one signed off. Run J is the
+top that a second `make` rebuilt in that folder at commit dd28993, against
+the partition's slow view, which run I's top had not read (runs/ gives the
+cause). Since commit 4431c1f one `make` from an empty build folder gives run
+J's top netlist and both levels' final DEF byte for byte (a make at commit
+bacc405 was compared). The RTL, constraints and layout scripts are unchanged since
+73d90cc. The partition's whole sign-off read the testbench and sign-off
+configuration of commit c14b0d6, and the top's that of commit dd28993.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Intake throughput (`FIGURE intake_gbps`) | >= 256 Gb/s | 256.00 | top sign-off of run I, testbench workload |
-| Lowest link throughput (`FIGURE link_gbps`) | >= 100 Gb/s | 100.00 | top sign-off of run I, testbench workload |
+| Intake throughput (`FIGURE intake_gbps`) | >= 256 Gb/s | 256.00 | top sign-off of run J, testbench workload |
+| Lowest link throughput (`FIGURE link_gbps`) | >= 100 Gb/s | 100.00 | top sign-off of run J, testbench workload |
 | Intake to first descriptor | <= 9 cycles | 5 cycles | own latency check, RTL |
-| Top cells (synthesis) | <= 54,000 (1.5 x 36,000) | 35,994 | top sign-off of run I |
+| Top cells (synthesis) | <= 54,000 (1.5 x 36,000) | 35,980 | top sign-off of run J |
 | Partition cells (synthesis) | <= 63,000 (1.5 x 42,000) | 22,046 | partition sign-off of run I |
-| SLVT share of cells | <= 28% | 1.1% of the slice | own SLVT check, run I placed netlists |
-| core_clk flops behind a regional gate | >= 90% | 98.8% | own gating check, run I placed netlists |
-| Trunk: gate arrival after the pin | 200-260 ps | 235.9-242.5 ps | run I, trunk report at SS |
-| Trunk: spread of the nine gates | <= 25 ps | 6.7 ps | run I, trunk report at SS |
-| core_clk insertion delay, any sink | <= 600 ps | 468.1 ps | run I, trunk report at SS |
-| core_clk skew across the slice | <= 100 ps | 58.6 ps | run I, trunk report at SS |
+| SLVT share of cells | <= 28% | 1.0% of the slice | own SLVT check, run J placed netlists |
+| core_clk flops behind a regional gate | >= 90% | 98.8% | own gating check, run J placed netlists |
+| Trunk: gate arrival after the pin | 200-260 ps | 232.4-241.4 ps | run J, trunk report at SS |
+| Trunk: spread of the nine gates | <= 25 ps | 8.9 ps | run J, trunk report at SS |
+| core_clk insertion delay, any sink | <= 600 ps | 460.1 ps | run J, trunk report at SS |
+| core_clk skew across the slice | <= 100 ps | 47.0 ps | run J, trunk report at SS |
 | pg_clk insertion delay / skew per partition | <= 350 / 80 ps | 136.9 mean / 19.9 ps worst clock skew | partition sign-off of run I |
 | Partition setup / hold, both modes, SS TT FF | >= 0 ps | +128.0 / +17.2 ps | partition sign-off of run I |
-| Top setup / hold, both modes, SS TT FF | >= 0 ps | +94.0 / +8.7 ps | top sign-off of run I |
-| Flat timing, core_clk setup / hold | >= 0 ps | +87.9 / +2.6 ps (SS) | own flat timing, run I |
+| Top setup / hold, both modes, SS TT FF | >= 0 ps | +93.0 / +8.8 ps | top sign-off of run J |
+| Flat timing, core_clk setup / hold | >= 0 ps | +87.0 / +6.0 ps (SS) | own flat timing, run J |
 | Static IR drop, partition | <= 0.5% | 0.169% | partition sign-off of run I |
-| Static IR drop, top | <= 2.5% | 1.91% (VSS), 1.64% (VDD) | static-drop run of run I with the corrected bump points |
-| Mutants caught, partition / top | >= 26 of 30, 14 of 20 control | 28 / 26 of 30, 20 / 20 of 20 control | sign-off of run I |
+| Static IR drop, top | <= 2.5% | 1.99% (VSS), 1.79% (VDD) | top sign-off of run J |
+| Mutants caught, partition / top | >= 26 of 30, 14 of 20 control | 28 / 26 of 30, 20 / 20 of 20 control | partition sign-off of run I, top sign-off of run J |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS | partition sign-off of run I |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, ir stopped on a bump point (passed alone since) | top sign-off of run I |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (29 checks passed) | top sign-off of run J |
 
 ## What is closed and what is open
 
@@ -68,12 +74,11 @@ the gate monitor, both levels through synthesis, floorplan, power grid,
 scan, placement, clock trees, routing and GDS, the partition's views, the
 top's L-shaped abstract, the project's own checks (latency, SLVT and gating
 shares, scan shift, four-state reset, trunk report, flat timing, floorplan),
-each seen to fail on a bad input, and the partition's whole sign-off.
+each seen to fail on a bad input, and the whole sign-off of both levels.
 
-Open: a whole sign-off run of the top that passes. The last one (run I) failed
-only in the static drop, on the bump point named above. The drop itself then
-passed alone, but a whole run takes over two hours and was not repeated.
-signoff/pending is empty, because no check is known to fail.
+Open: the release bars of the mutant check, which the design's own testbench
+does not reach (below). signoff/pending is empty, because no check of a
+whole run fails.
 
 Weaknesses that the sign-off command does not judge today:
 
@@ -83,8 +88,6 @@ Weaknesses that the sign-off command does not judge today:
   23 of 30 at the top, under the release bar of 26. The mutants that only
   the monitor catches hold a regional clock gate open, or (partition mutant
   7) leave a link's FIFO fill one beat high at rest, which no port shows.
-- The top synthesized to 35,994 cells in run I and to 35,980 in run H from
-  the same sources and settings. The cause was not traced.
 - The DRC deck ran on 504 of the top's 2,520 windows, as the sign-off command
   samples a die of this size.
 - The static drop is checked by the sign-off command alone. The project has
