@@ -446,10 +446,22 @@ the worst hold path at FF from u_register_map.staged_low_q[22] to a group
 table's write data. The survivors are those of run I (4, 18, 24 and 31),
 and the design's own testbench alone catches 23 of 30.
 
+The DRC deck samples 504 of the die's 2,520 windows of 10 um. It was run
+three more times alone on run J's GDS, each with another draw of windows,
+and passed each time::
+
+   --seed 2   PASS  drc          3 of 3 items passed, 4218 s
+   --seed 3   PASS  drc          3 of 3 items passed, 4060 s
+   --seed 4   PASS  drc          3 of 3 items passed, 4158 s
+
+The four draws hold 2,016 windows together; how many of them repeat was not
+counted.
+
 10 Not checked
 ==============
 
-The DRC deck ran on 504 of the die's 2,520 windows. The
+The DRC deck ran on four draws of 504 of the die's 2,520 windows each
+(section 9), so some windows were not checked. The
 partition's figures in the trunk report are those of its own database, and
 its enable slack is its own. The top's abstract was written but has not been
 read by any other design.

@@ -89,7 +89,9 @@ Weaknesses that the sign-off command does not judge today:
   the monitor catches hold a regional clock gate open, or (partition mutant
   7) leave a link's FIFO fill one beat high at rest, which no port shows.
 - The DRC deck ran on 504 of the top's 2,520 windows, as the sign-off command
-  samples a die of this size.
+  samples a die of this size. Three more draws of 504 windows each (seeds 2
+  to 4, drc alone on run J) passed too; their overlap was not counted, so
+  part of the die has had no DRC run.
 - The static drop is checked by the sign-off command alone. The project has
   no drop analysis of its own, because it writes no copy of a sign-off
   check.
