@@ -95,3 +95,8 @@ min    = 256.0
 [[goal]]
 figure = "bench_link_gbps"
 min    = 100.0
+
+# Outline fixed at RTL freeze: 550.800 x 440.640 um bounding box
+[[goal]]
+figure = "die_area_um2"
+max    = 242705.0

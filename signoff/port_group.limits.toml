@@ -38,3 +38,8 @@ period_ns = 10.0
 [[timing.clock]]
 name           = ["*"]
 uncertainty_ns = [0.01, 0.03]
+
+# Outline fixed at RTL freeze: 91.800 x 91.800 um at 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 8427.5
