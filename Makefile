@@ -33,15 +33,16 @@ ci:
 # Testbench through the sign-off command
 # ----------------------------------------------------------------------------
 bench:
-	$(SIGNOFF) run signoff/bulwark_fe.toml --only lock,design,bench --out build/signoff/bench_bulwark_fe
-	$(SIGNOFF) run signoff/port_group.toml --only lock,design,bench --out build/signoff/bench_port_group
+	$(SIGNOFF) run signoff/bulwark_fe.toml --only lock,design,bench --out build/bench/bulwark_fe
+	$(SIGNOFF) run signoff/port_group.toml --only lock,design,bench --out build/bench/port_group
 
 # ----------------------------------------------------------------------------
 # Constraints and taps before routing
 # ----------------------------------------------------------------------------
+# Partial runs stay out of build/signoff, which holds whole runs only.
 early: place-port_group synth-bulwark_fe
-	$(SIGNOFF) run signoff/port_group.toml --early build/port_group/3_place.def --out build/signoff/early_port_group
-	$(SIGNOFF) run signoff/bulwark_fe.toml --early build/bulwark_fe/synth/synth.v --out build/signoff/early_bulwark_fe
+	$(SIGNOFF) run signoff/port_group.toml --early build/port_group/3_place.def --out build/early/port_group
+	$(SIGNOFF) run signoff/bulwark_fe.toml --early build/bulwark_fe/synth/synth.v --out build/early/bulwark_fe
 
 # ----------------------------------------------------------------------------
 # Bump sites of the top, the static drop's sources

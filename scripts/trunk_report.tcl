@@ -1,17 +1,189 @@
 # ============================================================================
 # trunk_report.tcl
-# Regional gate arrivals, enable slack and core_clk sinks
+# Regional gate arrivals, enable slack and clock sinks
 # ============================================================================
 
 source $::env(FLOW_DIR)/kit.tcl
-read_db $::env(DATABASE)
+
+set report_path $::env(REPORT)
+file mkdir [file dirname $report_path]
+
+# LOAD=flat reads the routed netlists of both levels for the sinks of every
+# clock. Otherwise one routed database is read, with the partition as a macro.
+set flat [expr {[info exists ::env(LOAD)] && $::env(LOAD) eq "flat"}]
+
+# ----------------------------------------------------------------------------
+# Limits of the specification, in ps from the clock pin
+# ----------------------------------------------------------------------------
+set gate_earliest  200.0
+set gate_latest    260.0
+set gate_spread    25.0
+set sink_latest    600.0
+set slice_skew     100.0
+set pg_sink_latest 350.0
+set pg_skew        80.0
+
+# ----------------------------------------------------------------------------
+# Arrivals and checks
+# ----------------------------------------------------------------------------
+# Arrival is midway between the early and late rising edge, derates included,
+# as the port budgets count it.
+proc edges {pin_name} {
+  set pin   [get_pins $pin_name]
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  if {$early eq "" || $late eq ""} {
+    error "no rising clock edge reaches $pin_name"
+  }
+  list $early $late [expr {($early + $late) / 2.0}]
+}
+
+proc spread {pins} {
+  set values [lmap pin $pins {lindex [edges $pin] 2}]
+  list [llength $values] [tcl::mathfunc::min {*}$values] \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]
+}
+
+# A figure that could not be measured is given as "-" and fails
+set failed 0
+proc judge {report name figure limit method} {
+  upvar #0 failed failed
+  if {$figure eq "-"} {
+    set passed 0
+    set method "not measured"
+  } else {
+    set passed [expr "$figure $limit"]
+    set figure [format %.1f $figure]
+  }
+  set result [expr {$passed ? "PASS" : "FAIL"}]
+  if {!$passed} {
+    incr failed
+  }
+  set line [format "%-5s %-18s %9s   %-9s %s" $result $name $figure $limit $method]
+  puts $report $line
+  puts $line
+}
+
+if {$flat} {
+
+# ============================================================================
+# Flat session: sinks of core_clk and of each copy's pg_clk
+# ============================================================================
+read_verilog $::env(PARTITION_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design -hier bulwark_fe
+
+set instances $::env(PARTITION_INSTANCES)
+foreach instance $instances {
+  set cell [get_cells -quiet $instance]
+  if {$cell eq "" || [get_property $cell ref_name] ne "port_group"} {
+    error "partition copy $instance is not in $::env(TOP_NETLIST)"
+  }
+}
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
-set report_path $::env(REPORT)
-file mkdir [file dirname $report_path]
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# Every copy of the partition takes the partition's parasitics under its own
+# instance name. A driven net without parasitics stops the report, because
+# its arrivals would rest on a guess.
+read_spef $::env(TOP_SPEF)
+foreach instance $instances {
+  read_spef -path $instance $::env(PARTITION_SPEF)
+}
+
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+  error "no annotation report: $annotation"
+}
+foreach line [split $annotation \n] {
+  if {![regexp {^\s+(\S+)$} $line -> pin_name]} continue
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+  if {$net eq ""} continue
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    error "net of $pin_name has no parasitics"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Sinks
+# ----------------------------------------------------------------------------
+# A sink is the clock pin of a register or SRAM. Clock gates are passed
+# through, so they count as no sink.
+set rows [list [list core_clk slice {*}[spread [all_registers -clock core_clk -clock_pins]]]]
+
+foreach instance $instances {
+  set clock ""
+  foreach {mapped partition_clock top_clock} $::env(PARTITION_CLOCK_MAP) {
+    if {$mapped eq $instance && $partition_clock eq "pg_clk"} {
+      set clock $top_clock
+    }
+  }
+  if {$clock eq "" || [get_clocks -quiet $clock] eq ""} {
+    error "no top clock drives the pg_clk pin of $instance"
+  }
+  set sinks {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[string match $instance/* [get_full_name $pin]]} {
+      lappend sinks $pin
+    }
+  }
+  if {[llength $sinks]} {
+    lappend rows [list $clock $instance {*}[spread $sinks]]
+  } else {
+    puts "$clock reaches no register in $instance"
+    lappend rows [list $clock $instance 0 - - -]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+set report [open $report_path w]
+puts $report "Corner $corner, flat netlists of both levels, times in ps from each clock pin\n"
+puts $report [format "%-5s %-9s %-16s %6s %8s %8s %8s" "" clock region sinks sink_min sink_mean sink_max]
+foreach row $rows {
+  lassign $row clock region count low mean high
+  if {$count > 0} {
+    puts $report [format "%-5s %-9s %-16s %6d %8.1f %8.1f %8.1f" flat $clock $region $count $low $mean $high]
+  } else {
+    puts $report [format "%-5s %-9s %-16s %6d %8s %8s %8s" flat $clock $region 0 - - -]
+  }
+}
+
+puts $report ""
+foreach row $rows {
+  lassign $row clock region count low mean high
+  set skew [expr {$count > 0 ? $high - $low : "-"}]
+  set high [expr {$count > 0 ? $high : "-"}]
+  if {$clock eq "core_clk"} {
+    judge $report flat_insertion_max $high "<= $sink_latest" flat
+    judge $report flat_slice_skew $skew "<= $slice_skew" flat
+  } else {
+    judge $report ${clock}_insertion $high "<= $pg_sink_latest" flat
+    judge $report ${clock}_skew $skew "<= $pg_skew" flat
+  }
+}
+close $report
+
+if {$failed} {
+  error "$failed flat clock checks failed, see $report_path"
+}
+
+} else {
+
+# ============================================================================
+# Database session: trunk, regional gates and their enables
+# ============================================================================
+read_db $::env(DATABASE)
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -29,15 +201,6 @@ if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "placement"} {
   read_spef  $spef
   file delete $spef
 }
-
-# ----------------------------------------------------------------------------
-# Limits of the specification, in ps from the core_clk pin
-# ----------------------------------------------------------------------------
-set gate_earliest  200.0
-set gate_latest    260.0
-set gate_spread    25.0
-set sink_latest    600.0
-set slice_skew     100.0
 
 # ----------------------------------------------------------------------------
 # Partition figures
@@ -109,26 +272,37 @@ if {![llength $gates] && ![llength $partitions]} {
 }
 
 # ----------------------------------------------------------------------------
+# Flat figures
+# ----------------------------------------------------------------------------
+# The database holds no pg_clk sink of the partition copies, so the top's
+# report takes the pg_clk figures, and core_clk sinks seen inside every copy,
+# from the flat session's report of the same corner.
+set flat_rows {}
+if {[llength $partitions]} {
+  if {![info exists ::env(FLAT_REPORT)]} {
+    error "the partitions' pg_clk figures need FLAT_REPORT"
+  }
+  set file [open $::env(FLAT_REPORT)]
+  set flat_lines [split [read $file] \n]
+  close $file
+  if {![regexp "^Corner $corner," [lindex $flat_lines 0]]} {
+    error "$::env(FLAT_REPORT) is not a flat report of corner $corner"
+  }
+  foreach line $flat_lines {
+    if {[regexp {^flat\s+(\S+)\s+(\S+)\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> clock region count low mean high]} {
+      dict set flat_rows $region [list $clock $count $low $mean $high]
+    }
+  }
+  foreach region [concat slice [lmap pin $partitions {file dirname $pin}]] {
+    if {![dict exists $flat_rows $region]} {
+      error "no flat figures for $region in $::env(FLAT_REPORT)"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Arrivals
 # ----------------------------------------------------------------------------
-# Arrival is midway between the early and late rising edge, derates included,
-# as the port budgets count it.
-proc edges {pin_name} {
-  set pin   [get_pins $pin_name]
-  set early [get_property $pin arrival_min_rise]
-  set late  [get_property $pin arrival_max_rise]
-  if {$early eq "" || $late eq ""} {
-    error "no rising core_clk edge reaches $pin_name"
-  }
-  list $early $late [expr {($early + $late) / 2.0}]
-}
-
-proc spread {pins} {
-  set values [lmap pin $pins {lindex [edges $pin] 2}]
-  list [llength $values] [tcl::mathfunc::min {*}$values] \
-    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]
-}
-
 set rows {}
 foreach gate $gates {
   lassign [edges $gate/CLK] early late mean
@@ -187,6 +361,17 @@ if {$count > 0} {
     "" "ungated" - - - - $count $low $sink_mean $high]
 }
 
+# The partition gates and their sinks above are the partition's own report
+# added to each copy's pin arrival, while the rows below see every sink
+if {[llength $flat_rows]} {
+  puts $report "\nFlat netlists of both levels, times in ps from each clock pin\n"
+  puts $report [format "%-5s %-9s %-16s %6s %8s %8s %8s" "" clock region sinks sink_min sink_mean sink_max]
+  dict for {region row} $flat_rows {
+    lassign $row clock count low mean high
+    puts $report [format "%-5s %-9s %-16s %6d %8s %8s %8s" flat $clock $region $count $low $mean $high]
+  }
+}
+
 # A partition's figures for the top's report, from behind its own pin
 if {![llength $partitions] && [llength $rows] == 1} {
   lassign [lindex $rows 0] name early late mean slack
@@ -198,36 +383,38 @@ if {![llength $partitions] && [llength $rows] == 1} {
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-set failed 0
-proc judge {report name figure limit passed} {
-  upvar failed failed
-  set result [expr {$passed ? "PASS" : "FAIL"}]
-  if {!$passed} {
-    incr failed
-  }
-  set line [format "%-5s %-18s %9.1f   %s" $result $name $figure $limit]
-  puts $report $line
-  puts $line
-}
-
 # A partition's own report judges only its enable, since its gate and sinks
 # count from its own pin and are judged where it is placed.
 puts $report ""
-set worst_slack [tcl::mathfunc::min {*}$slacks]
-judge $report enable_slack $worst_slack ">= 0" [expr {$worst_slack >= 0}]
+set method [expr {[llength $partitions] ? "database, partition report added" : "database"}]
+judge $report enable_slack [tcl::mathfunc::min {*}$slacks] ">= 0" $method
 if {[llength $partitions]} {
   set first [tcl::mathfunc::min {*}$arrivals]
   set last  [tcl::mathfunc::max {*}$arrivals]
-  judge $report gate_arrival_min $first  ">= $gate_earliest" [expr {$first >= $gate_earliest}]
-  judge $report gate_arrival_max $last   "<= $gate_latest"   [expr {$last <= $gate_latest}]
-  judge $report gate_spread [expr {$last - $first}] "<= $gate_spread" [expr {$last - $first <= $gate_spread}]
+  judge $report gate_arrival_min $first ">= $gate_earliest" $method
+  judge $report gate_arrival_max $last "<= $gate_latest" $method
+  judge $report gate_spread [expr {$last - $first}] "<= $gate_spread" $method
   set low  [tcl::mathfunc::min {*}$lows]
   set high [tcl::mathfunc::max {*}$highs]
-  judge $report insertion_max $high "<= $sink_latest" [expr {$high <= $sink_latest}]
-  judge $report slice_skew [expr {$high - $low}] "<= $slice_skew" [expr {$high - $low <= $slice_skew}]
+  judge $report insertion_max $high "<= $sink_latest" $method
+  judge $report slice_skew [expr {$high - $low}] "<= $slice_skew" $method
+
+  dict for {region row} $flat_rows {
+    lassign $row clock count low mean high
+    set skew [expr {$count > 0 ? $high - $low : "-"}]
+    if {$region eq "slice"} {
+      judge $report flat_insertion_max $high "<= $sink_latest" flat
+      judge $report flat_slice_skew $skew "<= $slice_skew" flat
+    } else {
+      judge $report ${clock}_insertion $high "<= $pg_sink_latest" flat
+      judge $report ${clock}_skew $skew "<= $pg_skew" flat
+    }
+  }
 }
 close $report
 
 if {$failed} {
   error "$failed trunk checks failed, see $report_path"
+}
+
 }

@@ -38,6 +38,7 @@ name = "port_group"
 lef  = "build/port_group/views/port_group.lef"
 gds  = "build/port_group/final/6_final.gds"
 lib  = { slow = "build/port_group/views/port_group_slow.lib", typical = "build/port_group/views/port_group_typical.lib", fast = "build/port_group/views/port_group_fast.lib" }
+report = "build/signoff/port_group_full/report.json"
 
 # Gate monitor on the idle windows, bound to the kit's ICG cell, which the
 # design's own bench may not reach
