@@ -164,7 +164,64 @@ listed, when any compared bit is wrong, or when a listed chain has no
 result. The shift runs without delays and without timing checks, so hold
 time on the chains is left to the sign-off timing of the shift mode.
 
-7 Bad inputs
+7 Clock trunk report
+====================
+
+``make trunk-report`` measures the clock targets of the routed top at the
+slow (SS) and fast (FF) corners and writes ``trunk_SS.txt`` and
+``trunk_FF.txt`` in ``build/bulwark_fe/reports``. ``make trunk-doc`` turns
+the two reports into the Clock Trunk Report document. Each corner is timed in
+sessions of its own, and every check line names the session that measured
+its figure. The figures are listed in the following table.
+
+===============================  ==================  ====================
+Figure                           Session             Limit
+===============================  ==================  ====================
+core_clk at each regional gate   database            200 to 260 ps, SS
+Spread of the nine gates         database            25 ps
+Enable slack of each gate        database            0 ps or more
+core_clk insertion delay         database and flat   600 ps
+core_clk skew across the slice   database and flat   100 ps
+pg_clkN insertion delay, per     flat                350 ps
+partition copy
+pg_clkN skew, per partition      flat                80 ps
+copy
+===============================  ==================  ====================
+
+The database session extracts the top's routed database, in which the
+partition is a macro. The partition's gate and sinks come from the
+partition's own report, made by the same script on its database, and are
+added to the arrival at each copy's core_clk pin. The flat session links the
+routed netlists of both levels and reads the top's parasitics and the
+partition's parasitics under each copy's instance name. It finds every
+register and SRAM clock pin that core_clk reaches, and the register clock
+pins inside each copy that its pg_clkN pin reaches. Times are counted from the
+clock pin of the top, as the mean of the early and late rising edges with
+derates. The window of the gate arrivals is judged at the slow corner only.
+Every delay is shorter at the fast corner, so there the arrivals are listed
+and the enable slack is judged.
+
+A copy that is missing from the netlist, a pg_clk that reaches no register in
+its copy, a driven net without parasitics, and a flat report of another
+corner or without a copy's figures all fail the report. A figure that could
+not be measured is printed as ``-`` on a ``FAIL`` line.
+
+``make check-trunk_report-cases`` runs the top's report at the slow corner
+with one input replaced, and each case must fail with the text in its
+``expect`` file. The cases are listed in the following table.
+
+================================  ==============================================
+Case                              Bad input
+================================  ==============================================
+trunk_report_bad_late_partition   partition report whose sinks come 380 ps after
+                                  its pin
+trunk_report_bad_late_pg_clk      flat report in which pg_clk2 reaches its copy
+                                  after 395 ps
+trunk_report_bad_missing_copy     flat session asked for ``u_port_group4``,
+                                  which the top does not contain
+================================  ==============================================
+
+8 Bad inputs
 ============
 
 Each check is run by ``make check-bad-inputs`` on bad inputs kept in

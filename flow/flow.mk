@@ -104,25 +104,6 @@ floorplan-bulwark_fe: $(TOP)/2_power_grid.odb
 place-bulwark_fe:     $(TOP)/3_place.odb
 
 # ----------------------------------------------------------------------------
-# Pictures
-# ----------------------------------------------------------------------------
-PICTURE_ENV = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR)
-
-doc/images/port_group.png: $(PG)/3_place.odb scripts/layout_picture.tcl
-	@mkdir -p $(@D) $(PG)/logs
-	env $(PICTURE_ENV) PICTURE_WIDTH=400 PICTURE_DEF=$(PG)/3_place.def PICTURE_PNG=$@ \
-	  $(OPENROAD) -exit scripts/layout_picture.tcl > $(PG)/logs/picture.log 2>&1
-
-doc/images/bulwark_fe.png: $(TOP)/3_place.odb scripts/layout_picture.tcl
-	@mkdir -p $(@D) $(TOP)/logs
-	env $(PICTURE_ENV) PICTURE_WIDTH=480 PICTURE_HIDE=Layers/M5 PICTURE_DEF=$(TOP)/3_place.def PICTURE_PNG=$@ \
-	  PICTURE_LEFS="$(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(PG_VIEWS)/port_group.lef" \
-	  $(OPENROAD) -exit scripts/layout_picture.tcl > $(TOP)/logs/picture.log 2>&1
-
-.PHONY: pictures
-pictures: doc/images/port_group.png doc/images/bulwark_fe.png
-
-# ----------------------------------------------------------------------------
 # Floorplan and scan check
 # ----------------------------------------------------------------------------
 .PHONY: check-floorplan check-floorplan-port_group check-floorplan-bulwark_fe check-floorplan-cases
@@ -273,8 +254,11 @@ final-bulwark_fe: $(TOP_FINAL)/6_final.gds
 # ----------------------------------------------------------------------------
 # Top abstract and picture of the routed top
 # ----------------------------------------------------------------------------
-$(TOP_FINAL)/bulwark_fe.lef: $(TOP_FINAL)/6_final.odb $(COMMON_TCL) $(FLOW_DIR)/bulwark_fe/abstract.tcl
-	$(call run_stage,bulwark_fe,abstract.tcl,abstract,$(TOP_ENV) FINAL_DIR=$(TOP_FINAL))
+# Supply pins of the abstract stand at the bump sites
+TOP_BUMPS := signoff/bulwark_fe.bumps.toml
+
+$(TOP_FINAL)/bulwark_fe.lef: $(TOP_FINAL)/6_final.odb $(COMMON_TCL) $(FLOW_DIR)/bulwark_fe/abstract.tcl $(TOP_BUMPS)
+	$(call run_stage,bulwark_fe,abstract.tcl,abstract,$(TOP_ENV) FINAL_DIR=$(TOP_FINAL) BUMPS=$(TOP_BUMPS))
 
 .PHONY: abstract-bulwark_fe picture-bulwark_fe-routed
 abstract-bulwark_fe: $(TOP_FINAL)/bulwark_fe.lef
@@ -290,26 +274,49 @@ picture-bulwark_fe-routed: $(TOP_FINAL)/6_final.odb scripts/layout_picture.tcl
 # Trunk report
 # ----------------------------------------------------------------------------
 # The partition's own report gives its gate and sinks behind its pin, which
-# the top's report adds to each copy's pin arrival.
-TRUNK_ENV = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
+# the top's report adds to each copy's pin arrival. The routed netlists of
+# both levels, read flat in a session of their own, give the pg_clk sinks of
+# every copy and the core_clk sinks seen inside them, and the top's report of
+# the same corner takes those figures in.
+TRUNK_ENV      = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
+TRUNK_CORNERS := SS FF
+TRUNK_REPORTS := $(foreach corner,$(TRUNK_CORNERS),$(TOP)/reports/trunk_$(corner).txt)
+TRUNK_FLAT    := $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef \
+                 $(PG_FINAL)/6_final.odb $(PG_FINAL)/6_final.v $(PG_VIEWS)/port_group.lef $(PG_VIEWS)/port_group.spef
 
 $(PG)/reports/trunk_%.txt: $(PG_FINAL)/6_final.odb scripts/trunk_report.tcl $(PG_SDC) $(COMMON_TCL)
 	@mkdir -p $(@D)
 	@echo "port_group: trunk report $*"
 	@env $(TRUNK_ENV) SDC=$(PG_SDC) CORNER=$* DATABASE=$(PG_FINAL)/6_final.odb REPORT=$@ \
 	  $(PNR) $(PNR_FLAGS) scripts/trunk_report.tcl > $(PG)/logs/trunk_$*.log 2>&1 \
-	  || { tail -20 $(PG)/logs/trunk_$*.log; exit 1; }
+	  || { rm -f $@; tail -20 $(PG)/logs/trunk_$*.log; exit 1; }
 
-$(TOP)/reports/trunk_%.txt: $(TOP_FINAL)/6_final.odb $(PG)/reports/trunk_%.txt scripts/trunk_report.tcl $(TOP_SDC) $(COMMON_TCL)
+$(TOP)/reports/clock_sinks_%.txt: $(TRUNK_FLAT) scripts/trunk_report.tcl $(TOP_SDC) $(COMMON_TCL)
+	@mkdir -p $(@D)
+	@echo "bulwark_fe: flat clock sinks $*"
+	@env $(FLAT_ENV) LOAD=flat CORNER=$* SDC=$(TOP_SDC) PARTITION_INSTANCES="$(PG_INSTANCES)" REPORT=$@ \
+	  $(PNR) $(PNR_FLAGS) scripts/trunk_report.tcl > $(TOP)/logs/clock_sinks_$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(TOP)/logs/clock_sinks_$*.log; exit 1; }
+
+$(TOP)/reports/trunk_%.txt: $(TOP_FINAL)/6_final.odb $(PG)/reports/trunk_%.txt $(TOP)/reports/clock_sinks_%.txt \
+		scripts/trunk_report.tcl $(TOP_SDC) $(COMMON_TCL)
 	@mkdir -p $(@D)
 	@echo "bulwark_fe: trunk report $*"
 	@env $(TRUNK_ENV) $(TOP_ENV) CORNER=$* DATABASE=$(TOP_FINAL)/6_final.odb \
-	  PARTITION_REPORT=$(PG)/reports/trunk_$*.txt REPORT=$@ \
+	  PARTITION_REPORT=$(PG)/reports/trunk_$*.txt FLAT_REPORT=$(TOP)/reports/clock_sinks_$*.txt REPORT=$@ \
 	  $(PNR) $(PNR_FLAGS) scripts/trunk_report.tcl > $(TOP)/logs/trunk_$*.log 2>&1 \
-	  || { tail -20 $(TOP)/logs/trunk_$*.log; exit 1; }
+	  || { rm -f $@; tail -20 $(TOP)/logs/trunk_$*.log; exit 1; }
 
-.PHONY: trunk-report
-trunk-report: $(TOP)/reports/trunk_SS.txt
+# Make would delete the partition's and the flat session's reports after use
+# as intermediate files, and then run both again for the top's next report
+.SECONDARY: $(foreach corner,$(TRUNK_CORNERS),$(PG)/reports/trunk_$(corner).txt $(TOP)/reports/clock_sinks_$(corner).txt)
+
+.PHONY: trunk-report trunk-doc
+trunk-report: $(TRUNK_REPORTS)
+trunk-doc: doc/trunk_report.rst
+
+doc/trunk_report.rst: $(TRUNK_REPORTS) scripts/trunk_doc.py
+	$(PYTHON) scripts/trunk_doc.py --slow $(TOP)/reports/trunk_SS.txt --fast $(TOP)/reports/trunk_FF.txt --out $@
 
 # ----------------------------------------------------------------------------
 # Flat timing across both levels
@@ -362,9 +369,35 @@ define run_cases
 endef
 
 .PHONY: check-trunk_report-cases check-flat_timing-cases
-check-trunk_report-cases: $(TOP_FINAL)/6_final.odb
-	$(call run_cases,trunk_report_bad_*,$(TRUNK_ENV) $(TOP_ENV) CORNER=SS DATABASE=$(TOP_FINAL)/6_final.odb,scripts/trunk_report.tcl)
+# A trunk case replaces one input of the slow corner's passing run. A case of
+# the flat session sets LOAD=flat in its settings.
+check-trunk_report-cases: $(TOP_FINAL)/6_final.odb $(PG)/reports/trunk_SS.txt $(TOP)/reports/clock_sinks_SS.txt
+	$(call run_cases,trunk_report_bad_*,$(TRUNK_ENV) $(TOP_ENV) $(FLAT_ENV) CORNER=SS DATABASE=$(TOP_FINAL)/6_final.odb \
+	  PARTITION_INSTANCES="$(PG_INSTANCES)" PARTITION_REPORT=$(PG)/reports/trunk_SS.txt \
+	  FLAT_REPORT=$(TOP)/reports/clock_sinks_SS.txt,scripts/trunk_report.tcl)
 
 check-flat_timing-cases: $(TOP_FINAL)/6_final.odb
 	$(call run_cases,flat_timing_bad_*,$(FLAT_ENV) MODE=func CORNER=SS SDC=$(TOP_SDC) PARTITION_SDC=$(PG_SDC) \
 	  PARTITION_INSTANCES="$(PG_INSTANCES)",scripts/flat_timing.tcl)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# Routed layouts with the core_clk trunk (red) and the regional gates
+# (yellow). The SRAMs have no layout and are drawn from their LEF outlines.
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+doc/images/port_group.png: $(PG_FINAL)/6_final.gds scripts/routed_picture.py
+	@mkdir -p $(@D) $(PG)/logs
+	$(PICTURE_PYTHON) scripts/routed_picture.py --def $(PG_FINAL)/6_final.def --gds $(PG_FINAL)/6_final.gds \
+	  --wires 40 --wires 50 --width 240 --png $@ > $(PG)/logs/picture.log 2>&1
+
+doc/images/bulwark_fe.png: $(TOP_FINAL)/6_final.gds $(PG_FINAL)/6_final.def $(PG_VIEWS)/port_group.lef scripts/routed_picture.py
+	@mkdir -p $(@D) $(TOP)/logs
+	$(PICTURE_PYTHON) scripts/routed_picture.py --def $(TOP_FINAL)/6_final.def --gds $(TOP_FINAL)/6_final.gds \
+	  --partition port_group --partition-def $(PG_FINAL)/6_final.def \
+	  $(foreach m,$(TOP_MACROS),--lef $(PLATFORM_DIR)/lef/$(m).lef) --lef $(PG_VIEWS)/port_group.lef \
+	  --width 480 --png $@ > $(TOP)/logs/picture.log 2>&1
+
+.PHONY: pictures
+pictures: doc/images/port_group.png doc/images/bulwark_fe.png

@@ -50,7 +50,7 @@ proc judge {report name figure limit method} {
   upvar #0 failed failed
   if {$figure eq "-"} {
     set passed 0
-    set method "not measured"
+    set method "not measured, $method"
   } else {
     set passed [expr "$figure $limit"]
     set figure [format %.1f $figure]
@@ -73,10 +73,12 @@ read_verilog $::env(PARTITION_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design -hier bulwark_fe
 
+# Linking makes a module of its own for every copy after the first, so a
+# copy is known by its instance name only
 set instances $::env(PARTITION_INSTANCES)
 foreach instance $instances {
   set cell [get_cells -quiet $instance]
-  if {$cell eq "" || [get_property $cell ref_name] ne "port_group"} {
+  if {$cell eq "" || ![get_property $cell is_hierarchical]} {
     error "partition copy $instance is not in $::env(TOP_NETLIST)"
   }
 }
@@ -114,7 +116,11 @@ foreach line [split $annotation \n] {
 # ----------------------------------------------------------------------------
 # A sink is the clock pin of a register or SRAM. Clock gates are passed
 # through, so they count as no sink.
-set rows [list [list core_clk slice {*}[spread [all_registers -clock core_clk -clock_pins]]]]
+set core_sinks [all_registers -clock core_clk -clock_pins]
+if {![llength $core_sinks]} {
+  error "core_clk reaches no register"
+}
+set rows [list [list core_clk slice {*}[spread $core_sinks]]]
 
 foreach instance $instances {
   set clock ""
@@ -164,8 +170,8 @@ foreach row $rows {
     judge $report flat_insertion_max $high "<= $sink_latest" flat
     judge $report flat_slice_skew $skew "<= $slice_skew" flat
   } else {
-    judge $report ${clock}_insertion $high "<= $pg_sink_latest" flat
-    judge $report ${clock}_skew $skew "<= $pg_skew" flat
+    judge $report ${clock}_insertion $high "<= $pg_sink_latest" "flat, $region"
+    judge $report ${clock}_skew $skew "<= $pg_skew" "flat, $region"
   }
 }
 close $report
@@ -285,7 +291,7 @@ if {[llength $partitions]} {
   set file [open $::env(FLAT_REPORT)]
   set flat_lines [split [read $file] \n]
   close $file
-  if {![regexp "^Corner $corner," [lindex $flat_lines 0]]} {
+  if {![regexp -line "^Corner (\\w+)," [join $flat_lines \n] -> flat_corner] || $flat_corner ne $corner} {
     error "$::env(FLAT_REPORT) is not a flat report of corner $corner"
   }
   foreach line $flat_lines {
@@ -391,8 +397,18 @@ judge $report enable_slack [tcl::mathfunc::min {*}$slacks] ">= 0" $method
 if {[llength $partitions]} {
   set first [tcl::mathfunc::min {*}$arrivals]
   set last  [tcl::mathfunc::max {*}$arrivals]
-  judge $report gate_arrival_min $first ">= $gate_earliest" $method
-  judge $report gate_arrival_max $last "<= $gate_latest" $method
+
+  # The window of the gate arrivals holds at the slow corner, where the
+  # enable budget is derived. Every delay shrinks at the fast corner, so
+  # there the arrivals are listed unjudged and the enable slack covers them.
+  if {$corner eq "SS"} {
+    judge $report gate_arrival_min $first ">= $gate_earliest" $method
+    judge $report gate_arrival_max $last "<= $gate_latest" $method
+  } else {
+    foreach {name figure limit} [list gate_arrival_min $first ">= $gate_earliest" gate_arrival_max $last "<= $gate_latest"] {
+      puts $report [format "%-5s %-18s %9.1f   %-9s %s" - $name $figure $limit "not judged at $corner"]
+    }
+  }
   judge $report gate_spread [expr {$last - $first}] "<= $gate_spread" $method
   set low  [tcl::mathfunc::min {*}$lows]
   set high [tcl::mathfunc::max {*}$highs]
@@ -406,8 +422,8 @@ if {[llength $partitions]} {
       judge $report flat_insertion_max $high "<= $sink_latest" flat
       judge $report flat_slice_skew $skew "<= $slice_skew" flat
     } else {
-      judge $report ${clock}_insertion $high "<= $pg_sink_latest" flat
-      judge $report ${clock}_skew $skew "<= $pg_skew" flat
+      judge $report ${clock}_insertion $high "<= $pg_sink_latest" "flat, $region"
+      judge $report ${clock}_skew $skew "<= $pg_skew" "flat, $region"
     }
   }
 }
