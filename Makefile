@@ -7,6 +7,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 include flow/flow.mk
+include flow/views.mk
+include flow/handoff.mk
 include tools/checks.mk
 include scripts/checks.mk
 
@@ -20,8 +22,12 @@ LEVELS  := port_group bulwark_fe
 # ----------------------------------------------------------------------------
 # GDS, DEF, netlist and SPEF of each level come from its final stage, the
 # partition's LEF, Liberty per corner and SDC from its views stage, and the
-# top's L-shaped LEF from its abstract stage.
-all: final-port_group views-port_group final-bulwark_fe abstract-bulwark_fe trunk-report flat-timing pictures
+# top's L-shaped LEF and Liberty per corner from its abstract and views stages.
+all: final-port_group views-port_group final-bulwark_fe abstract-bulwark_fe views-bulwark_fe \
+	trunk-report flat-timing pictures
+
+# Views read back against their netlists
+checks: check-views
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -38,11 +38,16 @@ read_spef  $view_dir/port_group.spef
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-write_timing_model -library_name port_group_$view $view_dir/port_group_$view.lib
-report_worst_slack -max
-report_worst_slack -min
-
 if {$view eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/port_group.lef
   write_sdc -no_timestamp $view_dir/port_group.sdc
 }
+
+# The reset pins are bounded by set_max_delay -ignore_clock_latency, which the
+# model turns into a setup check that subtracts the internal clock latency
+# (about 200 ps optimistic at SS). They are cut from the model, and the level
+# above bounds them at the pins.
+set_false_path -from [get_ports {core_rst_n pg_rst_n}]
+write_timing_model -library_name port_group_$view $view_dir/port_group_$view.lib
+report_worst_slack -max
+report_worst_slack -min
