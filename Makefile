@@ -15,7 +15,7 @@ include scripts/checks.mk
 SIGNOFF ?= signoff
 LEVELS  := port_group bulwark_fe
 
-.PHONY: all ci bench early signoff clean-build
+.PHONY: all ci bench early signoff release clean-build
 
 # ----------------------------------------------------------------------------
 # Default: hand-off views of both levels
@@ -59,6 +59,15 @@ signoff/bulwark_fe.bumps.toml: scripts/bump_sites.py
 # ----------------------------------------------------------------------------
 # Whole sign-off, partition first
 # ----------------------------------------------------------------------------
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, which CI cannot do.
+SIGNOFF_JOBS ?= 12
+SIGNOFF_ARGS ?=
+
 signoff: all checks signoff/bulwark_fe.bumps.toml
-	$(SIGNOFF) run signoff/port_group.toml --out build/signoff/port_group_full
-	$(SIGNOFF) run signoff/bulwark_fe.toml --out build/signoff/bulwark_fe_full
+	$(SIGNOFF) run signoff/port_group.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/port_group_full
+	$(SIGNOFF) run signoff/bulwark_fe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/bulwark_fe_full
+
+# Release bars on the same build, after make signoff
+release:
+	$(SIGNOFF) run signoff/port_group.toml -j $(SIGNOFF_JOBS) --release --out build/release/port_group
+	$(SIGNOFF) run signoff/bulwark_fe.toml -j $(SIGNOFF_JOBS) --release --out build/release/bulwark_fe
