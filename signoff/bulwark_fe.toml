@@ -59,13 +59,6 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "pg_rst_n*"]
-to     = ["u_port_group*"]
-modes  = ["func"]
-reason = "raw reset pins passed to the hardened partitions, which synchronize them inside and pass their own crossing check"
-
-[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "mgmt_rst_n"]
 modes  = ["func"]
