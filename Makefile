@@ -67,7 +67,10 @@ signoff: all checks signoff/bulwark_fe.bumps.toml
 	$(SIGNOFF) run signoff/port_group.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/port_group_full
 	$(SIGNOFF) run signoff/bulwark_fe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/bulwark_fe_full
 
-# Release bars on the same build, after make signoff
+# Release bars on the same build, after make signoff. Both levels run even
+# when the first fails, and the target fails if either does.
 release:
-	$(SIGNOFF) run signoff/port_group.toml -j $(SIGNOFF_JOBS) --release --out build/release/port_group
-	$(SIGNOFF) run signoff/bulwark_fe.toml -j $(SIGNOFF_JOBS) --release --out build/release/bulwark_fe
+	@status=0; \
+	$(SIGNOFF) run signoff/port_group.toml -j $(SIGNOFF_JOBS) --release --out build/release/port_group || status=1; \
+	$(SIGNOFF) run signoff/bulwark_fe.toml -j $(SIGNOFF_JOBS) --release --out build/release/bulwark_fe || status=1; \
+	exit $$status

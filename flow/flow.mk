@@ -316,7 +316,8 @@ trunk-report: $(TRUNK_REPORTS)
 trunk-doc: doc/trunk_report.rst
 
 doc/trunk_report.rst: $(TRUNK_REPORTS) scripts/trunk_doc.py
-	$(PYTHON) scripts/trunk_doc.py --slow $(TOP)/reports/trunk_SS.txt --fast $(TOP)/reports/trunk_FF.txt --out $@
+	$(PYTHON) scripts/trunk_doc.py --slow $(TOP)/reports/trunk_SS.txt --fast $(TOP)/reports/trunk_FF.txt \
+	  $(if $(TRUNK_RUN),--run "$(TRUNK_RUN)") --out $@
 
 # ----------------------------------------------------------------------------
 # Flat timing across both levels
