@@ -233,10 +233,15 @@ $(TOP)/5_2_route.odb: private PNR_THREADS = 8
 $(TOP)/5_2_route.odb: $(TOP)/5_route.sum
 	$(call run_stage,bulwark_fe,route.tcl,5_route,$(TOP_REPAIR_ENV))
 
-$(TOP_FINAL)/final.sum: $(TOP)/5_2_route.odb $(TOP_SDC) $(COMMON_TCL) $(FLOW_DIR)/bulwark_fe/finish.tcl FORCE
+# The ECO session reads the finished database and its extracted parasitics,
+# swaps the threshold of any driver over its slew limit, checks hold at both
+# corners and writes the final files again.
+$(TOP_FINAL)/final.sum: $(TOP)/5_2_route.odb $(TOP_SDC) $(COMMON_TCL) $(FLOW_DIR)/bulwark_fe/finish.tcl \
+		$(FLOW_DIR)/bulwark_fe/eco.tcl FORCE
 	$(stamp)
 $(TOP_FINAL)/6_final.odb: $(TOP_FINAL)/final.sum
 	$(call run_stage,bulwark_fe,finish.tcl,6_final,$(TOP_ENV) FINAL_DIR=$(TOP_FINAL))
+	$(call run_stage,bulwark_fe,eco.tcl,6_eco,$(TOP_REPAIR_ENV) FINAL_DIR=$(TOP_FINAL))
 
 # The SRAMs have no layout in the kit and stay empty cells, as black boxes
 $(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.odb $(PG_FINAL)/6_final.gds scripts/gds_merge.py
