@@ -221,11 +221,39 @@ trunk_report_bad_missing_copy     flat session asked for ``u_port_group4``,
                                   which the top does not contain
 ================================  ==============================================
 
-8 Bad inputs
-============
+8 Timing views against their netlists
+=====================================
 
-Each check is run by ``make check-bad-inputs`` on bad inputs kept in
-``tests/cases``, and must fail on each with the text in the case's
+``make check-views`` times each level's Liberty view in a wrapper that holds
+one instance of it, and the level's routed netlist with its extracted
+parasitics, under the same port constraints, at SS, TT and FF, each corner
+in sessions of its own. For every input the worst setup and hold slack of
+the paths from it is compared, and for every output that of the paths to it.
+A port fails when the two differ by more than 10 ps, or when a port or a
+check exists on one side only. The reset inputs, which the views stages cut
+from the model, are cut on both sides and listed in the report. The reports
+are ``build/LEVEL/reports/views_CORNER.txt``. The check is part of
+``make checks``.
+
+9 Abstracts against their GDS
+=============================
+
+``make check-abstract`` reads each level's LEF into a scratch floorplan,
+places the block once and compares it with the level's final GDS. It checks
+the outline, the L shape of the top with a single free notch, every pin's
+name, layer and shape, a GDS label on each pin, each bump site of the top
+against one supply pin, the cover of every GDS shape by an obstruction or a
+pin of its layer, and that neither the LEF nor the GDS holds anything in the
+notch that the integration notes keep free. The report is
+``build/LEVEL/reports/abstract_check.txt``.
+
+10 Bad inputs
+=============
+
+Each check is run on bad inputs kept in ``tests/cases`` (by
+``make check-bad-inputs``, and by ``check-view_compare-cases``,
+``check-abstract-cases`` and ``check-trunk_report-cases`` for the checks of
+the routed layouts), and must fail on each with the text in the case's
 ``expect`` file. A case that passes, or fails for another reason, fails the
 target. The cases are listed in the following table.
 
@@ -242,6 +270,15 @@ gating_bad_share                  gated flops    one of three core_clk flops beh
 gating_bad_stray_pin              gated flops    core_clk drives a logic gate
 scan_bad_broken_chain             scan shift     partition netlist with the scan input of
                                                  stage 400 of chain 3 tied low
+view_compare_bad_wrong_corner     views          the fast view timed against the slow
+                                                 netlist
+abstract_bad_*                    abstracts      eight edited LEFs: a pin moved, renamed
+                                                 or on another layer, a wrong size, an
+                                                 unknown layer, a bump without a pin, the
+                                                 notch filled, and obstructions cut back
+                                                 into the notch
+trunk_report_bad_*                trunk report   a late partition, a late pg_clk, and a
+                                                 partition copy that does not exist
 ================================  =============  ============================================
 
 An RTL case replaces the file of the same name in the RTL file list, and a

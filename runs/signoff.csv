@@ -2,19 +2,19 @@ name,figure,value
 bulwark_fe,bench_cycles,18412
 bulwark_fe,bench_intake_gbps,256
 bulwark_fe,bench_link_gbps,100
-bulwark_fe,cell_area_um2,7265.36
+bulwark_fe,cell_area_um2,7419.81
 bulwark_fe,core_area_um2,238440
 bulwark_fe,die_area_um2,242705
 bulwark_fe,excepted_endpoints,372
 bulwark_fe,exceptions,18
-bulwark_fe,hold_slack_ns,0.00884
+bulwark_fe,hold_slack_ns,0.010018
 bulwark_fe,max_delays_ns,12.28
 bulwark_fe,period_ns,1
-bulwark_fe,power_mw,161.269
-bulwark_fe,setup_slack_ns,0.092975
+bulwark_fe,power_mw,161.223
+bulwark_fe,setup_slack_ns,0.056898
 bulwark_fe,synth_cells,35980
 bulwark_fe,timed_endpoints,47918
-bulwark_fe,wire_length_um,1.25947e+06
+bulwark_fe,wire_length_um,1.25528e+06
 port_group,bench_cycles,18412
 port_group,bench_intake_gbps,256
 port_group,bench_link_gbps,100
