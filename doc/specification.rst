@@ -493,9 +493,10 @@ pg_clk skew                     9 ps
 ==============================  ==========
 
 The top places each partition's gate at the trunk's common arrival, so it
-drives the partition's core_clk pin 15 ps earlier. The top's clock tree has
-no recorded run yet, so the trunk arrivals and the slice's insertion delay
-and skew are still planned figures.
+drives the partition's core_clk pin 15 ps earlier. The measured arrivals of
+the nine gates, the slice's insertion delay and skew, and the pg_clk
+insertion and skew of each partition copy are given in the Bulwark-FE Clock
+Trunk Report, which is generated from the trunk reports of run K.
 
 8 Floorplan
 ===========
@@ -657,13 +658,17 @@ Level and figure                 Requirement  Plan         Measured  Run
 Unique logic, cells              39,000       45,000       58,035    top and depth 11
 Slice at placement, cells        100,000      117,000      152,947   placement run F with
                                                                      run D
+Slice at placement, cells        100,000      117,000      145,768   run K
+Slice after routing, cells                                 169,017   run K
 ===============================  ===========  ===========  ========  ====================
 
-The top is larger than planned mainly because about 8,000 of its cells are
-inverters after flops. The kit's flops have only an inverted output, and
-synthesis keeps the polarity of every register, so most flops of the top
-drive an inverter. The top also holds about 1,700 more flops than the
-estimate. The counts are those of the design as written, with no logic added
+Both levels are larger than planned mainly because of inverters after
+flops. The kit's flops have only an inverted output, and synthesis keeps the
+polarity of every register, so most flops drive an inverter. The top holds
+8,147 inverters, of which 6,067 take a flop's output directly, and the
+partition 2,072, of which 1,334 do. Over the slice, with four partitions,
+that is 11,403 cells that a netlist free to invert its registers would not
+need. The top also holds about 1,700 more flops than the estimate. The counts are those of the design as written, with no logic added
 or removed to meet the estimates. The slice count at placement is that of the
 SLVT check, with the partition's placed netlist counted four times, before
 the clock trees and hold repair. After those steps the partition holds 31,277
@@ -776,17 +781,19 @@ about 94 um across and takes its supply on its own M5 straps directly below
 the top's mesh, so it is given 0.5% (3.5 mV at 0.7 V). The top takes 2.5%
 (17.5 mV at 0.7 V).
 
-The partition's sign-off of run I reports 10.08 mW and a static drop of
-0.169%, within its share. The top's static-drop run of run I reports 1.91%
-(13.3 mV) on VSS and 1.64% on VDD, within the top's share.
+The partition's sign-off of run K reports 10.08 mW and a static drop of
+0.169% on VSS and 0.144% on VDD, within its share. The top's sign-off of run
+K reports 161.2 mW and 1.905% (13.3 mV) on VSS and 1.897% on VDD, within the
+top's share.
 
 9.8 Cell mix
 ------------
 
 SLVT cells may make up at most 28% of the cells at each level, which holds
-the die leakage budget. The SLVT check counts 1.1% of the slice's cells at
-placement, 3.2% of the top's own cells and 0.0% of the partition's (8
-cells). It was run on the placed netlists of run I.
+the die leakage budget. The SLVT check counts 1.0% of the slice's 145,768
+cells at placement, 2.9% of the top's own cells and 0.0% of the partition's
+(8 cells). It was run on the placed netlists of run K. The ECO stage of the
+top adds two SLVT cells after routing.
 
 10 Verification and sign-off
 ============================
@@ -902,36 +909,24 @@ Reset simulation                   a short four-state simulation in which no
 10.4 Results
 ------------
 
-The figures measured so far are listed in the following table. RTL runs use
-``FIFO_DEPTH`` 11. Layout figures come from top placement run F and from
-partition run D, which was built at depth 12.
+Run K is one build and sign-off of both levels from a clean checkout, and
+its figures against every target are listed in the project's README with
+the run that gave each. The verdicts of its sign-off runs are listed in the
+following table.
 
-==============================  ============  ===================  ===========================
-Target                          Limit         Measured             Run
-==============================  ============  ===================  ===========================
-Intake (``intake_gbps``)        256 Gb/s      256.00 Gb/s          workload, RTL
-Slowest link (``link_gbps``)    100 Gb/s      100.00 Gb/s          workload, RTL
-Testbench runs                  all pass      11 of 11 pass        every run, RTL
-Intake to first descriptor      9 cycles      5 cycles             descriptor latency, RTL
-Gated core_clk flops            90% or more   98.8%                gated flops, F with D
-SLVT share of the slice         28%           0.8%                 cell mix, F with D
-Partition core_clk sinks        600 ps        220 ps from the      partition run D, SS
-                                              partition pin
-Partition core_clk skew         100 ps        17 ps                partition run D, SS
-pg_clk sinks                    350 ps        154 ps               partition run D, SS
-pg_clk skew                     80 ps         9 ps                 partition run D, SS
-Partition static IR drop        0.5%          0.147%               partition run D
-Reset simulation                no unknown    none unknown         RTL, and netlists of F
-                                                                   with D
-Scan shift                      every chain   all 10 chains of     netlists of F and D
-                                              each level pass
-==============================  ============  ===================  ===========================
+==========================  ===========================================
+Run                         Verdict
+==========================  ===========================================
+Partition, whole run        SIGNOFF PASS, 27 checks passed
+Top, whole run              SIGNOFF FAIL on electrical alone (slew of two
+                            hold buffers at SS), mended by the ECO stage
+Top after the ECO stage     SIGNOFF PARTIAL, all 9 checks run passed,
+                            electrical and slack among them
+Partition, release run      SIGNOFF FAIL on the mutant check alone, whose
+                            release bar the design's own testbench misses
+Top, release run            not run
+==========================  ===========================================
 
-The sign-off of partition run D passed 24 checks, among them placement,
-routing, DRC, LVS, timing and IR drop, although its DRC deck covered only 36
-of the die's 100 windows. It failed three checks that do not come from the
-layout, which are the listing of the crossing schemes, the mutant score of
-the testbench and the first row of the run record. The early sign-off on the
-DEF of placement run F gave SIGNOFF PARTIAL with no failure. The top's clock
-tree, routing, trunk report, flat timing, IR drop and sign-off have no
-recorded run yet, and neither has the partition at depth 11.
+The run and its failures are described in the record Clean Sign-off Run K
+of Both Levels, and the mutant survivors in Mutant Survivors of the
+Testbench.

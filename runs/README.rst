@@ -42,6 +42,9 @@ bulwark_fe  H    route       +93.0     0         +8.8    0         0    7,265   
 port_group  I    sign-off    +128.0    0         +17.2   0         0    5,121             partition sign-off
 bulwark_fe  I    sign-off    +94.0     0         +8.7    0         0    7,394             top routing runs
 bulwark_fe  J    sign-off    +93.0     0         +8.8    0         0    7,265             top routing runs
+port_group  K    sign-off    +128.0    0         +17.2   0         0    5,121             clean run K
+bulwark_fe  K    sign-off    +56.9     0         +10.0   0         0    7,420             clean run K
+bulwark_fe  K1   partial     +56.9     0         +10.0   0         \-   7,420             clean run K, section 5
 ==========  ===  ==========  ========  ========  ======  ========  ===  ================  ======================
 
 Runs P1 and A to D of the partition used FIFO_DEPTH 12. The depth was then set
@@ -52,4 +55,8 @@ empty build folder with the committed flow, and signed off with the new tests
 and the top's bump sites on the mesh. Run J is the top rebuilt by a second
 make on run I's build folder, which synthesized it against the partition's
 slow view as run H had; its whole sign-off passed, and one make from an empty
-build folder now gives its netlist.
+build folder now gives its netlist. Run K is both levels built and signed off
+by one make signoff from a clean clone of commit 3bbff15. Its partition
+passed; its top failed only the slew of two hold buffers, which an ECO stage
+mends, and run K1 is the partial sign-off of the top after that stage. The
+record Clean Sign-off Run K of Both Levels gives both.

@@ -9,61 +9,67 @@ every link that has destinations to serve. It is hardened in ASAP7 at a
 1.0 GHz core clock as a top level `bulwark_fe` with 24 SRAMs and one partition
 `port_group` placed four times, in an L-shaped outline around the PLL notch.
 
-![Top-level floorplan after global placement](doc/images/bulwark_fe.png)
+<img src="doc/images/bulwark_fe.png" width="480" alt="Routed top level"> <img src="doc/images/port_group.png" width="240" alt="Routed partition">
 
-![Partition after global placement](doc/images/port_group.png)
+The routed top (left) shows the standard cells in grey, the SRAMs in black,
+the four partitions outlined in blue, the core_clk trunk in red from the pin
+at the notch's inner corner and the nine regional clock gates in yellow. The
+routed partition (right) shows its M4 and M5 wiring and its clock gate. Both
+pictures are drawn by `make pictures` from the final GDS of run K.
 
-Both levels are signed off: the whole sign-off run of the partition (run I)
-and of the top (run J) each end in SIGNOFF PASS, in both modes at every
-corner. The release bars are not met, because the design's own testbench
-alone catches fewer mutants than they ask (see the weaknesses below). The
-RTL is frozen (see below).
+## Release 1.0
 
-## RTL freeze
+Release 1.0 holds the frozen RTL, the testbench and its reference model,
+both levels through synthesis, floorplan, power grid, scan, placement, the
+planned clock trunk, routing and GDS, the hand-off views of both levels
+(`make handoff`), the project's own checks, the specification, interface,
+integration notes and clock trunk report in doc/, and the sign-off
+configuration of both levels.
 
-The RTL is frozen from this commit on, and any later change to it needs its
-reason from a report, a review or a failing test, named in its commit. The
-outline is fixed with it: the top's bounding box is 550.800 x 440.640 um
-(1.25:1, 0.2427 mm2) with the northeast quarter (x > 275.2 um, y > 220.3 um)
-left free for the PLL, and the partition is 91.8 x 91.8 um at
-`FIFO_DEPTH` 11.
+Its figures come from run K, one `make signoff` from a clean clone of commit
+3bbff15 into an empty build folder, and from run K1, a partial sign-off of
+the top after the ECO stage that commit 2b0f1a9 added (runs/clean_run_k.rst).
+The commits after 2b0f1a9 change only documents and records. A whole
+`make signoff` at the release commit has not been run, so the top's whole
+sign-off with the ECO stage stays open. The open items of the release are
+listed below under "What is open".
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measured figure and the run that gave it (runs/README.rst lists the runs).
-Run I is the layout of both levels that `make` built from an empty build
-folder at commit 73d90cc; its partition is the one signed off. Run J is the
-top that a second `make` rebuilt in that folder at commit dd28993, against
-the partition's slow view, which run I's top had not read (runs/ gives the
-cause). Since commit 4431c1f one `make` from an empty build folder gives run
-J's top netlist and both levels' final DEF byte for byte (a make at commit
-bacc405 was compared). The RTL, constraints and layout scripts are unchanged since
-73d90cc. The partition's whole sign-off read the testbench and sign-off
-configuration of commit c14b0d6, and the top's that of commit dd28993.
+The table gives each target of the specification against run K. "Top, ECO"
+marks a figure of the partial sign-off run on the top after the ECO stage.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Intake throughput (`FIGURE intake_gbps`) | >= 256 Gb/s | 256.00 | top sign-off of run J, testbench workload |
-| Lowest link throughput (`FIGURE link_gbps`) | >= 100 Gb/s | 100.00 | top sign-off of run J, testbench workload |
-| Intake to first descriptor | <= 9 cycles | 5 cycles | own latency check, RTL |
-| Top cells (synthesis) | <= 54,000 (1.5 x 36,000) | 35,980 | top sign-off of run J |
-| Partition cells (synthesis) | <= 63,000 (1.5 x 42,000) | 22,046 | partition sign-off of run I |
-| SLVT share of cells | <= 28% | 1.0% of the slice | own SLVT check, run J placed netlists |
-| core_clk flops behind a regional gate | >= 90% | 98.8% | own gating check, run J placed netlists |
-| Trunk: gate arrival after the pin | 200-260 ps | 232.4-241.4 ps | run J, trunk report at SS |
-| Trunk: spread of the nine gates | <= 25 ps | 8.9 ps | run J, trunk report at SS |
-| core_clk insertion delay, any sink | <= 600 ps | 460.1 ps | run J, trunk report at SS |
-| core_clk skew across the slice | <= 100 ps | 47.0 ps | run J, trunk report at SS |
-| pg_clk insertion delay / skew per partition | <= 350 / 80 ps | 136.9 mean / 19.9 ps worst clock skew | partition sign-off of run I |
-| Partition setup / hold, both modes, SS TT FF | >= 0 ps | +128.0 / +17.2 ps | partition sign-off of run I |
-| Top setup / hold, both modes, SS TT FF | >= 0 ps | +93.0 / +8.8 ps | top sign-off of run J |
-| Flat timing, core_clk setup / hold | >= 0 ps | +87.0 / +6.0 ps (SS) | own flat timing, run J |
-| Static IR drop, partition | <= 0.5% | 0.169% | partition sign-off of run I |
-| Static IR drop, top | <= 2.5% | 1.99% (VSS), 1.79% (VDD) | top sign-off of run J |
-| Mutants caught, partition / top | >= 26 of 30, 14 of 20 control | 28 / 26 of 30, 20 / 20 of 20 control | partition sign-off of run I, top sign-off of run J |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS | partition sign-off of run I |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (29 checks passed) | top sign-off of run J |
+| Intake throughput (`FIGURE intake_gbps`) | >= 256 Gb/s | 256.00 | run K, testbench workload |
+| Lowest link throughput (`FIGURE link_gbps`) | >= 100 Gb/s | 100.00 | run K, testbench workload |
+| Intake to first descriptor | <= 9 cycles | 5 cycles | run K, own latency check |
+| Top cells (synthesis) | <= 54,000 (1.5 x 36,000) | 35,980 | run K |
+| Partition cells (synthesis) | <= 63,000 (1.5 x 42,000) | 22,046 | run K |
+| Top outline | <= 242,705 um2 | 242,704.5 um2 (550.800 x 440.640 um) | run K |
+| Partition outline | <= 8,427.5 um2 | 8,427.24 um2 (91.8 x 91.8 um) | run K |
+| SLVT share of cells | <= 28% | 1.0% of the slice | run K, own SLVT check |
+| core_clk flops behind a regional gate | >= 90% | 98.8% | run K, own gating check |
+| Trunk: gate arrival after the pin | 200-260 ps (SS) | 234.3-253.9 ps | run K, trunk report |
+| Trunk: spread of the nine gates | <= 25 ps | 19.6 ps SS, 8.2 ps FF | run K, trunk report |
+| core_clk insertion delay, any sink | <= 600 ps | 472.6 ps SS, 299.5 ps FF | run K, trunk report |
+| core_clk skew across the slice | <= 100 ps | 61.7 ps SS, 48.9 ps FF | run K, trunk report |
+| pg_clk insertion per partition copy | <= 350 ps | 146.2-173.8 ps SS, 86.1-98.3 ps FF | run K, trunk report, flat |
+| pg_clk skew per partition copy | <= 80 ps | 5.1 ps SS, 4.4 ps FF | run K, trunk report, flat |
+| Partition setup / hold, both modes, SS TT FF | >= 0 ps | +128.0 / +17.2 ps | run K |
+| Top setup / hold, both modes, SS TT FF | >= 0 ps | +56.9 / +10.0 ps | top, ECO |
+| Top slew and capacitance | within Liberty's limits | no pin over; worst slew 0.299 ns at SS (limit 0.32 ns), after 0.370 ns in run K | top, ECO |
+| Flat timing, core_clk setup / hold | >= 0 ps | +62.4 / +37.5 ps SS, +231.5 / +12.4 ps FF | run K, own flat timing |
+| Views against their netlists | within 10 ps | 1.6 ps at worst, both levels, SS TT FF | run K, own view check |
+| Static IR drop, partition | <= 0.5% | 0.169% (VSS), 0.144% (VDD) | run K |
+| Static IR drop, top | <= 2.5% | 1.905% (VSS), 1.897% (VDD) | run K |
+| Mutants, all benches, partition / top | >= 26 of 30, 14 of 20 control | 28 / 26 of 30, 20 / 20 control | run K |
+| Mutants, own testbench alone (release bar) | >= 26 of 30, 14 of 20 control | 22 / 23 of 30, 19 / 20 control | run K |
+| Lines and branches covered | >= 90% | 100% / 100% at both levels | run K |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (27 checks passed) | run K |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, electrical only (2 pins of slew); fixed by the ECO stage, see below | run K |
+| Release run, partition | SIGNOFF PASS | SIGNOFF FAIL, mutants only (listed `tool:` row) | run K, `--release` |
+| Release run, top | SIGNOFF PASS | not run (below) | |
 
 ## What is closed and what is open
 
@@ -71,40 +77,83 @@ Closed: the specification, the interface and the review table (doc/), the
 full RTL of both levels (frozen), the self-checking testbench with its
 reference model (eleven runs, all passing, 100% of lines and branches) and
 the gate monitor, both levels through synthesis, floorplan, power grid,
-scan, placement, clock trees, routing and GDS, the partition's views, the
-top's L-shaped abstract, the project's own checks (latency, SLVT and gating
-shares, scan shift, four-state reset, trunk report, flat timing, floorplan),
-each seen to fail on a bad input, and the whole sign-off of both levels.
+scan, placement, clock trees, routing and GDS, the timing views and LEF
+abstracts of both levels with the hand-off folders, the project's own checks
+(latency, SLVT and gating shares, scan shift, four-state reset, trunk report
+with pg_clk per partition copy, flat timing, floorplan, views against
+netlists, abstracts against GDS), each seen to fail on a bad input, and the
+whole sign-off of the partition.
 
-Open: the release bars of the mutant check, which the design's own testbench
-does not reach (below). signoff/pending is empty, because no check of a
-whole run fails.
+What is open:
 
-Weaknesses that the sign-off command does not judge today:
-
-- The mutant bars are met with the gate monitor, an extra testbench that
-  binds to the kit's clock-gate cell and does not count at a release. The
-  design's own testbench alone catches 22 of 30 mutants at the partition and
-  23 of 30 at the top, under the release bar of 26. The mutants that only
-  the monitor catches hold a regional clock gate open, or (partition mutant
-  7) leave a link's FIFO fill one beat high at rest, which no port shows.
-- The DRC deck ran on 504 of the top's 2,520 windows, as the sign-off command
-  samples a die of this size. Three more draws of 504 windows each (seeds 2
-  to 4, drc alone on run J) passed too; their overlap was not counted, so
-  part of the die has had no DRC run.
-- The static drop is checked by the sign-off command alone. The project has
-  no drop analysis of its own, because it writes no copy of a sign-off
+- **The top's whole sign-off at the release commit.** Run K's top failed
+  only the electrical check, on two hold buffers whose slew at SS was 0.370
+  and 0.365 ns against 0.32 ns. The ECO stage at commit 2b0f1a9 swaps them to
+  SLVT cells of the same footprint (slew 0.268 and 0.261 ns, no wire moved),
+  and a partial sign-off run of the top after it passed every check it ran (size, structure, equivalence, gate-level simulation, parasitics, electrical, slack, corners and clocks; run K1, SIGNOFF PARTIAL with 9 passed). The
+  whole sign-off of the ECO'd top (2 hours) was not run. DRC, LVS, routing,
+  drop, power and function were judged on run K's layout, which differs in
+  the threshold of those two cells only.
+- **Release bars of the mutant check.** The design's own testbench alone
+  catches 22 of 30 mutants at the partition and 23 of 30 at the top, under
+  26. Every survivor was read and rebuilt (runs/mutant_survivors.rst): nine
+  only hold a regional clock gate open, four change no port, and two only
+  move a copy's start by a cycle or two where the specification sets no
+  latency. The gate-open ones stand in signoff/pending under a `tool:` row
+  per level, because the command's proof leaves them undecided although its
+  help says such enables are replaced; the gate monitor (an extra testbench)
+  stands in and catches them. The other survivors stand as project rows
+  (`own_bench:*`) with their figures. The partition's release run therefore
+  fails on that item alone.
+- **The top's release run was not made.** It takes as long as the whole run,
+  two top runs do not fit in this machine's 47 GB together (an attempt beside
+  the whole run was killed at 46 GB), and it would have ended after the time
+  left. Its mutant item would fail as the partition's does.
+- **DRC is sampled.** The deck runs on 36 of the partition's 100 windows and
+  504 of the top's 2,520 per run. Four draws of the earlier run J layout
+  passed; their overlap was not counted.
+- **The partition's abstract** has no obstruction on V0 to V4, which the
+  abstract check reports as its one miss. No router can use those layers
+  without the M1 to M5 metal that is obstructed.
+- **Cell count.** The slice holds 145,768 cells at placement (169,017 after
+  the clock trees and repair) against about 100,000 in the requirements. The
+  main cause is that synthesis keeps every register's polarity, while the
+  kit's flops have only an inverted output: 6,067 of the top's inverters and
+  1,334 of each partition's take a flop's output directly, 11,403 over the
+  slice. The top also has 1,700 more flops than planned (Bulwark-FE
+  Specification, section 9.3). The synthesis settings are unchanged for
+  this release.
+- **The static drop** is checked by the sign-off command alone. The project
+  has no drop analysis of its own, because it writes no copy of a sign-off
   check.
+- **SRAM figures** rest on the kit's typical-only SRAM views, so every slack
+  into or out of an SRAM at SS and FF is an estimate.
+- **Flat hold inside the slice** at FF is +12.4 ps, against the top's +10.0
+  ps by the views, so the views do not hide a hold miss inside the
+  partitions on this layout.
+
+## RTL freeze
+
+The RTL is frozen, and any later change to it needs its reason from a
+report, a review or a failing test, named in its commit. No RTL file has
+changed since the freeze. The outline is fixed with it: the top's bounding
+box is 550.800 x 440.640 um (1.25:1, 0.2427 mm2) with the northeast quarter
+left free for the PLL (no cell, wire or strap at x > 275.3 um and
+y > 220.5 um), and the partition is 91.8 x 91.8 um at `FIFO_DEPTH` 11.
 
 ## Using the repository
 
 | Command | Result |
 |---|---|
 | `make ci` | the test command: lock, design, testbench and mutants at both levels, the partition through global placement, equivalence of its placed netlist, early sign-off of both levels, and the floorplan check with its bad inputs |
-| `make` | hand-off views of both levels: GDS, DEF, netlist, SPEF, the partition's LEF, Liberty and SDC, the top's abstract, the trunk report, flat timing and pictures |
-| `make bench` | the testbench through the sign-off command at both levels |
-| `make checks` | the project's own checks on the current layouts |
-| `make signoff` | every level through the flow, the own checks and the whole sign-off |
+| `make` | both levels to GDS with their views: netlist, DEF, SPEF, LEF, Liberty per corner and SDC, the trunk report, flat timing and pictures |
+| `make handoff` | the hand-off folder of each level in build/handoff, with a manifest |
+| `make checks` | the project's own checks on the current layouts, the view check among them |
+| `make check-abstract` | each LEF read back and compared with its GDS |
+| `make signoff` | every level through the flow, the own checks and the whole sign-off (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make release` | the release runs of both levels on the same build |
+| `make bench`, `make early` | the testbench, and constraints before routing, through the sign-off command into build/bench and build/early |
+| `make trunk-doc` | doc/trunk_report.rst from the trunk reports (`TRUNK_RUN` names the run) |
 
 Build products go to `build/`, which should be a link to a folder outside the
 checkout. Stages are redone when the content of their inputs changes.
@@ -113,8 +162,9 @@ checkout. Stages are redone when the content of their inputs changes.
 
 The project needs the installed `signoff` command (the project's sign-off),
 the synthesis, place-and-route, simulation and equivalence tools named in
-tools/README.rst, OpenROAD and KLayout for pictures and the GDS, Verilator,
-Python 3 and GNU make. tools/ holds everything that names those four tools.
+tools/README.rst, OpenROAD, KLayout with its Python module for pictures, the
+GDS and the abstract check, Verilator, Python 3 and GNU make. tools/ holds
+everything that names those four tools.
 
 ## Layout
 
@@ -122,11 +172,12 @@ Python 3 and GNU make. tools/ holds everything that names those four tools.
 |---|---|
 | rtl/ | SystemVerilog of both levels and the common wrappers |
 | models/ | behavioural models of the three SRAM macros and of two kit cells for local simulation |
-| tb/ | the top-level testbench and the reference model |
+| tb/ | the top-level testbench, the reference model and the gate monitor |
 | constraints/ | SDC per level and mode |
-| flow/ | floorplan, power grid, placement, scan, clock tree and routing stages |
+| flow/ | floorplan, power grid, placement, scan, clock tree, routing, ECO, views and hand-off stages |
 | tools/ | tool commands, synthesis script and equivalence job |
 | signoff/ | sign-off configuration of each level, locked limits and open items |
-| scripts/ | the project's own checks |
-| doc/ | specification, interface, design review, integration notes |
+| scripts/ | the project's own checks, pictures and the trunk document |
+| tests/ | bad inputs of the own checks and their testbenches |
+| doc/ | specification, interface, design review, integration notes, clock trunk report |
 | runs/ | table of runs and records of the runs that decided something |
