@@ -220,11 +220,56 @@ with this draw by its own testbench, because 6 mutants at each level either
 only hold a clock gate open or change no port. The control draw
 meets its bar of 14 at both levels.
 
-5 Not run
+5 The command's verdicts in run L
+=================================
+
+The mutant check first tries to prove each survivor harmless: a mutant whose
+proof shows no output change from a start of zeros, with every input free, is
+replaced. Run L (Clean Sign-off Run L of Both Levels) left the proof logs of
+the partition's release run and of the top's whole run in the mutants
+folders, and each survivor's log was read. The verdicts are listed in the
+following table. "Spread" is the command's second analysis, which sets a
+survivor aside when its change stays on a RAM's pins or other unread places.
+
+==========  =============================  ======================================  =====================
+Level       Mutants                        Proof                                   Spread
+==========  =============================  ======================================  =====================
+port_group  13, 21, 29, 90                 not equivalent, output changes in       reaches an output in
+                                           frame 1                                 frame 7 to 9
+port_group  27                             not equivalent, frame 2                 frame 6
+port_group  12                             not equivalent, by a combinational      frame 3
+                                           check
+port_group  0, 8                           not equivalent, frames 4 and 2          frames 6 and 5
+port_group  7                              no verdict (conflict limit)             frame 4
+bulwark_fe  1, 4, 12, 16, 18, 24, 31       no verdict: the log is empty, the       not run (1, 4, 12,
+                                           proof ended at its time limit           16, 31); 18 and 24
+                                                                                   ended at the limit
+==========  =============================  ======================================  =====================
+
+Every survivor therefore stands as a survivor by the command's own rules: at
+the partition, where the proof finishes, it shows that each gate-open mutant
+changes an output once the inputs are free, and at the top no proof
+of a survivor ended within its limit. The gate-open mutants change no port
+under the protocol, as section 2 describes, but they are not "a power-saving
+enable whose extra loads nothing uses" in the sense of a proof with free
+inputs. The logs give no counterexample. From the RTL, one input that an
+open gate lets in is a beat with no fetch due, which the beat receive's
+registers then take; the specification's protocol never sends one.
+
+The earlier 'tool:' rows of signoff/pending, one per level, said that the
+proof left the gate-open mutants undecided although the command's help says
+such enables are replaced. The partition's logs contradict that, and the
+top's show only the documented time limit, so those rows did not describe a
+fault of the command. They were replaced by one project row per survivor
+(``own_bench:port_group_mutant:N`` and ``own_bench:bulwark_fe_mutant:N``),
+with its figure, as for the other misses. The command does not judge project
+rows, so the release runs fail the mutant item without an open row, and the
+README lists the miss.
+
+6 Not run
 =========
 
-The release run of the command was not made, because it runs every check. The
-start-time comparison covers one simulator seed and the nominal clocks of the
+The start-time comparison covers one simulator seed and the nominal clocks of the
 testbench, and it compares start times only, while the model checks the data.
 Other draws (``--seed``) were not tried. Mutants 0, 4 and 7 remain open, and a
 check for them would need a latency from descriptor to link that the
