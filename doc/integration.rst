@@ -38,7 +38,7 @@ Trunk report    ``bulwark_fe``               Bulwark-FE Clock Trunk Report
 
 The kit has one set of extraction rules, so the SPEF of each level serves the
 slow, typical and fast corners alike. The figures in these notes are those of
-the release run (run K in the project's run table) unless a section names
+the release run (run L in the project's run table) unless a section names
 another run.
 
 2 Pins
@@ -137,7 +137,7 @@ mgmt_clk, mean at sinks     169 ps              121 ps
 The pg_clk figures are the largest arrival inside each copy, measured from
 the top's pin with both levels' netlists and parasitics read flat, against
 limits of 350 ps and 80 ps. The mgmt_clk figure is the sign-off command's
-mean arrival of run K.
+mean arrival of run L.
 
 4 Abstract and outline
 ======================
@@ -219,7 +219,7 @@ supply pins. The drop of the bumps and the package is outside this budget.
 The figures of the release run are listed in the following table.
 
 ========================  ================  ================
-Figure                    Run K             Limit
+Figure                    Run L             Limit
 ========================  ================  ================
 Power at the workload     161.2 mW          none
 Static drop, top          1.905% (VSS)      2.5%

@@ -496,7 +496,7 @@ The top places each partition's gate at the trunk's common arrival, so it
 drives the partition's core_clk pin 15 ps earlier. The measured arrivals of
 the nine gates, the slice's insertion delay and skew, and the pg_clk
 insertion and skew of each partition copy are given in the Bulwark-FE Clock
-Trunk Report, which is generated from the trunk reports of run K.
+Trunk Report, which is generated from the trunk reports of run L.
 
 8 Floorplan
 ===========
@@ -658,8 +658,8 @@ Level and figure                 Requirement  Plan         Measured  Run
 Unique logic, cells              39,000       45,000       58,035    top and depth 11
 Slice at placement, cells        100,000      117,000      152,947   placement run F with
                                                                      run D
-Slice at placement, cells        100,000      117,000      145,768   run K
-Slice after routing, cells                                 169,017   run K
+Slice at placement, cells        100,000      117,000      145,768   run L
+Slice after routing, cells                                 169,017   run L
 ===============================  ===========  ===========  ========  ====================
 
 Both levels are larger than planned mainly because of inverters after
@@ -781,9 +781,9 @@ about 94 um across and takes its supply on its own M5 straps directly below
 the top's mesh, so it is given 0.5% (3.5 mV at 0.7 V). The top takes 2.5%
 (17.5 mV at 0.7 V).
 
-The partition's sign-off of run K reports 10.08 mW and a static drop of
+The partition's sign-off of run L reports 10.08 mW and a static drop of
 0.169% on VSS and 0.144% on VDD, within its share. The top's sign-off of run
-K reports 161.2 mW and 1.905% (13.3 mV) on VSS and 1.897% on VDD, within the
+L reports 161.2 mW and 1.905% (13.3 mV) on VSS and 1.897% on VDD, within the
 top's share.
 
 9.8 Cell mix
@@ -792,7 +792,7 @@ top's share.
 SLVT cells may make up at most 28% of the cells at each level, which holds
 the die leakage budget. The SLVT check counts 1.0% of the slice's 145,768
 cells at placement, 2.9% of the top's own cells and 0.0% of the partition's
-(8 cells). It was run on the placed netlists of run K. The ECO stage of the
+(8 cells). It was run on the placed netlists of run L. The ECO stage of the
 top adds two SLVT cells after routing.
 
 10 Verification and sign-off
