@@ -909,24 +909,25 @@ Reset simulation                   a short four-state simulation in which no
 10.4 Results
 ------------
 
-Run K is one build and sign-off of both levels from a clean checkout, and
-its figures against every target are listed in the project's README with
-the run that gave each. The verdicts of its sign-off runs are listed in the
-following table.
+Run L is one build and sign-off of both levels from a clean checkout, with
+the top's ECO stage in the flow, and its figures against every target are
+listed in the project's README with the run that gave each. The verdicts of
+its sign-off runs are listed in the following table.
 
 ==========================  ===========================================
 Run                         Verdict
 ==========================  ===========================================
 Partition, whole run        SIGNOFF PASS, 27 checks passed
-Top, whole run              SIGNOFF FAIL on electrical alone (slew of two
-                            hold buffers at SS), mended by the ECO stage
-Top after the ECO stage     SIGNOFF PARTIAL, all 9 checks run passed,
-                            electrical and slack among them
+Top, whole run              SIGNOFF PASS, 29 checks passed
 Partition, release run      SIGNOFF FAIL on the mutant check alone, whose
                             release bar the design's own testbench misses
-Top, release run            not run
+                            (22 of 30 against 26)
+Top, release run            SIGNOFF FAIL on the mutant check alone, whose
+                            release bar the design's own testbench misses
+                            (23 of 30 against 26)
 ==========================  ===========================================
 
-The run and its failures are described in the record Clean Sign-off Run K
+The run is described in the record Clean Sign-off Run L of Both Levels, the
+earlier run K with the failure that the ECO stage mends in Clean Sign-off Run K
 of Both Levels, and the mutant survivors in Mutant Survivors of the
 Testbench.

@@ -45,6 +45,8 @@ bulwark_fe  J    sign-off    +93.0     0         +8.8    0         0    7,265   
 port_group  K    sign-off    +128.0    0         +17.2   0         0    5,121             clean run K
 bulwark_fe  K    sign-off    +56.9     0         +10.0   0         0    7,420             clean run K
 bulwark_fe  K1   partial     +56.9     0         +10.0   0         \-   7,420             clean run K, section 5
+port_group  L    sign-off    +128.0    0         +17.2   0         0    5,121             clean run L
+bulwark_fe  L    sign-off    +56.9     0         +10.0   0         0    7,420             clean run L
 ==========  ===  ==========  ========  ========  ======  ========  ===  ================  ======================
 
 Runs P1 and A to D of the partition used FIFO_DEPTH 12. The depth was then set
@@ -59,4 +61,8 @@ build folder now gives its netlist. Run K is both levels built and signed off
 by one make signoff from a clean clone of commit 3bbff15. Its partition
 passed; its top failed only the slew of two hold buffers, which an ECO stage
 mends, and run K1 is the partial sign-off of the top after that stage. The
-record Clean Sign-off Run K of Both Levels gives both.
+record Clean Sign-off Run K of Both Levels gives both. Run L is both levels built and
+signed off by one make signoff from a clean clone of commit cf56346, with
+the ECO stage in the flow; both levels passed, and the release runs of both
+levels ran on its build. The record Clean Sign-off Run L of Both Levels
+gives it.

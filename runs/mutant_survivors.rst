@@ -226,7 +226,7 @@ meets its bar of 14 at both levels.
 The mutant check first tries to prove each survivor harmless: a mutant whose
 proof shows no output change from a start of zeros, with every input free, is
 replaced. Run L (Clean Sign-off Run L of Both Levels) left the proof logs of
-the partition's release run and of the top's whole run in the mutants
+the partition's first release run and of the top's whole run in the mutants
 folders, and each survivor's log was read. The verdicts are listed in the
 following table. "Spread" is the command's second analysis, which sets a
 survivor aside when its change stays on a RAM's pins or other unread places.
@@ -245,6 +245,11 @@ bulwark_fe  1, 4, 12, 16, 18, 24, 31       no verdict: the log is empty, the    
                                            proof ended at its time limit           16, 31); 18 and 24
                                                                                    ended at the limit
 ==========  =============================  ======================================  =====================
+
+The top's release run, on the same build, left the same empty proof logs;
+there the spread analysis also ran for mutant 16 and ended at its limit. The
+partition's two release runs on that build (at commits cf56346 and 0762617)
+gave the same verdicts.
 
 Every survivor therefore stands as a survivor by the command's own rules: at
 the partition, where the proof finishes, it shows that each gate-open mutant

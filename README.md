@@ -15,7 +15,7 @@ The routed top (left) shows the standard cells in grey, the SRAMs in black,
 the four partitions outlined in blue, the core_clk trunk in red from the pin
 at the notch's inner corner and the nine regional clock gates in yellow. The
 routed partition (right) shows its M4 and M5 wiring and its clock gate. Both
-pictures are drawn by `make pictures` from the final GDS of run K.
+pictures are drawn by `make pictures` from the final GDS of run L.
 
 ## Release 1.0
 
@@ -26,50 +26,49 @@ planned clock trunk, routing and GDS, the hand-off views of both levels
 integration notes and clock trunk report in doc/, and the sign-off
 configuration of both levels.
 
-Its figures come from run K, one `make signoff` from a clean clone of commit
-3bbff15 into an empty build folder, and from run K1, a partial sign-off of
-the top after the ECO stage that commit 2b0f1a9 added (runs/clean_run_k.rst).
-The commits after 2b0f1a9 change only documents and records. A whole
-`make signoff` at the release commit has not been run, so the top's whole
-sign-off with the ECO stage stays open. The open items of the release are
-listed below under "What is open".
+Its figures come from run L, one `make signoff` from a clean clone of
+commit cf56346 into an empty build folder, in which both levels passed the
+whole sign-off (runs/clean_run_l.rst). The release runs of both levels ran on
+the same build at commit 0762617, which changed only the open-item rows of
+signoff/pending and a record. The commits after cf56346 change only
+documents, records and those rows. The open items of the release are listed
+below under "What is open".
 
 ## Targets and results
 
-The table gives each target of the specification against run K. "Top, ECO"
-marks a figure of the partial sign-off run on the top after the ECO stage.
+The table gives each target of the specification against run L.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Intake throughput (`FIGURE intake_gbps`) | >= 256 Gb/s | 256.00 | run K, testbench workload |
-| Lowest link throughput (`FIGURE link_gbps`) | >= 100 Gb/s | 100.00 | run K, testbench workload |
-| Intake to first descriptor | <= 9 cycles | 5 cycles | run K, own latency check |
-| Top cells (synthesis) | <= 54,000 (1.5 x 36,000) | 35,980 | run K |
-| Partition cells (synthesis) | <= 63,000 (1.5 x 42,000) | 22,046 | run K |
-| Top outline | <= 242,705 um2 | 242,704.5 um2 (550.800 x 440.640 um) | run K |
-| Partition outline | <= 8,427.5 um2 | 8,427.24 um2 (91.8 x 91.8 um) | run K |
-| SLVT share of cells | <= 28% | 1.0% of the slice | run K, own SLVT check |
-| core_clk flops behind a regional gate | >= 90% | 98.8% | run K, own gating check |
-| Trunk: gate arrival after the pin | 200-260 ps (SS) | 234.3-253.9 ps | run K, trunk report |
-| Trunk: spread of the nine gates | <= 25 ps | 19.6 ps SS, 8.2 ps FF | run K, trunk report |
-| core_clk insertion delay, any sink | <= 600 ps | 472.6 ps SS, 299.5 ps FF | run K, trunk report |
-| core_clk skew across the slice | <= 100 ps | 61.7 ps SS, 48.9 ps FF | run K, trunk report |
-| pg_clk insertion per partition copy | <= 350 ps | 146.2-173.8 ps SS, 86.1-98.3 ps FF | run K, trunk report, flat |
-| pg_clk skew per partition copy | <= 80 ps | 5.1 ps SS, 4.4 ps FF | run K, trunk report, flat |
-| Partition setup / hold, both modes, SS TT FF | >= 0 ps | +128.0 / +17.2 ps | run K |
-| Top setup / hold, both modes, SS TT FF | >= 0 ps | +56.9 / +10.0 ps | top, ECO |
-| Top slew and capacitance | within Liberty's limits | no pin over; worst slew 0.299 ns at SS (limit 0.32 ns), after 0.370 ns in run K | top, ECO |
-| Flat timing, core_clk setup / hold | >= 0 ps | +62.4 / +37.5 ps SS, +231.5 / +12.4 ps FF | run K, own flat timing |
-| Views against their netlists | within 10 ps | 1.6 ps at worst, both levels, SS TT FF | run K, own view check |
-| Static IR drop, partition | <= 0.5% | 0.169% (VSS), 0.144% (VDD) | run K |
-| Static IR drop, top | <= 2.5% | 1.905% (VSS), 1.897% (VDD) | run K |
-| Mutants, all benches, partition / top | >= 26 of 30, 14 of 20 control | 28 / 26 of 30, 20 / 20 control | run K |
-| Mutants, own testbench alone (release bar) | >= 26 of 30, 14 of 20 control | 22 / 23 of 30, 19 / 20 control | run K |
-| Lines and branches covered | >= 90% | 100% / 100% at both levels | run K |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (27 checks passed) | run K |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, electrical only (2 pins of slew); fixed by the ECO stage, see below | run K |
-| Release run, partition | SIGNOFF PASS | SIGNOFF FAIL, mutants only (listed `tool:` row) | run K, `--release` |
-| Release run, top | SIGNOFF PASS | not run (below) | |
+| Intake throughput (`FIGURE intake_gbps`) | >= 256 Gb/s | 256.00 | run L, testbench workload |
+| Lowest link throughput (`FIGURE link_gbps`) | >= 100 Gb/s | 100.00 | run L, testbench workload |
+| Intake to first descriptor | <= 9 cycles | 5 cycles | run L, own latency check |
+| Top cells (synthesis) | <= 54,000 (1.5 x 36,000) | 35,980 | run L |
+| Partition cells (synthesis) | <= 63,000 (1.5 x 42,000) | 22,046 | run L |
+| Top outline | <= 242,705 um2 | 242,704.5 um2 (550.800 x 440.640 um) | run L |
+| Partition outline | <= 8,427.5 um2 | 8,427.24 um2 (91.8 x 91.8 um) | run L |
+| SLVT share of cells | <= 28% | 1.0% of the slice | run L, own SLVT check |
+| core_clk flops behind a regional gate | >= 90% | 98.8% | run L, own gating check |
+| Trunk: gate arrival after the pin | 200-260 ps (SS) | 234.3-253.9 ps | run L, trunk report |
+| Trunk: spread of the nine gates | <= 25 ps | 19.6 ps SS, 8.2 ps FF | run L, trunk report |
+| core_clk insertion delay, any sink | <= 600 ps | 472.6 ps SS, 299.5 ps FF | run L, trunk report |
+| core_clk skew across the slice | <= 100 ps | 61.7 ps SS, 48.9 ps FF | run L, trunk report |
+| pg_clk insertion per partition copy | <= 350 ps | 146.2-173.8 ps SS, 86.1-98.3 ps FF | run L, trunk report, flat |
+| pg_clk skew per partition copy | <= 80 ps | 5.1 ps SS, 4.4 ps FF | run L, trunk report, flat |
+| Partition setup / hold, both modes, SS TT FF | >= 0 ps | +128.0 / +17.2 ps | run L |
+| Top setup / hold, both modes, SS TT FF | >= 0 ps | +56.9 / +10.0 ps | run L |
+| Top slew and capacitance | within Liberty's limits | no pin over; worst slew 0.299 ns at SS (limit 0.32 ns) after the ECO stage swapped two hold buffers (0.370 ns in run K) | run L |
+| Flat timing, core_clk setup / hold | >= 0 ps | +62.4 / +37.5 ps SS, +231.5 / +12.4 ps FF | run L, own flat timing |
+| Views against their netlists | within 10 ps | 1.4 ps at worst, both levels, SS TT FF | run L, own view check |
+| Static IR drop, partition | <= 0.5% | 0.169% (VSS), 0.144% (VDD) | run L |
+| Static IR drop, top | <= 2.5% | 1.905% (VSS), 1.897% (VDD) | run L |
+| Mutants, all benches, partition / top | >= 26 of 30, 14 of 20 control | 28 / 26 of 30, 20 / 20 control | run L |
+| Mutants, own testbench alone (release bar) | >= 26 of 30, 14 of 20 control | 22 / 23 of 30 (missed), 19 / 20 control | run L |
+| Lines and branches covered | >= 90% | 100% / 100% at both levels | run L |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (27 checks passed) | run L |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (29 checks passed) | run L |
+| Release run, partition | SIGNOFF PASS | SIGNOFF FAIL, mutants alone: the own testbench catches 22 of 30, under 26 (below) | run L, `--release` at 0762617 |
+| Release run, top | SIGNOFF PASS | SIGNOFF FAIL, mutants alone: the own testbench catches 23 of 30, under 26 (below) | run L, `--release` at 0762617 |
 
 ## What is closed and what is open
 
@@ -82,33 +81,32 @@ abstracts of both levels with the hand-off folders, the project's own checks
 (latency, SLVT and gating shares, scan shift, four-state reset, trunk report
 with pg_clk per partition copy, flat timing, floorplan, views against
 netlists, abstracts against GDS), each seen to fail on a bad input, and the
-whole sign-off of the partition.
+whole sign-off of both levels from one clean checkout (run L: SIGNOFF PASS at
+the partition and at the top).
 
 What is open:
 
-- **The top's whole sign-off at the release commit.** Run K's top failed
-  only the electrical check, on two hold buffers whose slew at SS was 0.370
-  and 0.365 ns against 0.32 ns. The ECO stage at commit 2b0f1a9 swaps them to
-  SLVT cells of the same footprint (slew 0.268 and 0.261 ns, no wire moved),
-  and a partial sign-off run of the top after it passed every check it ran (size, structure, equivalence, gate-level simulation, parasitics, electrical, slack, corners and clocks; run K1, SIGNOFF PARTIAL with 9 passed). The
-  whole sign-off of the ECO'd top (2 hours) was not run. DRC, LVS, routing,
-  drop, power and function were judged on run K's layout, which differs in
-  the threshold of those two cells only.
 - **Release bars of the mutant check.** The design's own testbench alone
   catches 22 of 30 mutants at the partition and 23 of 30 at the top, under
   26. Every survivor was read and rebuilt (runs/mutant_survivors.rst): nine
-  only hold a regional clock gate open, four change no port, and two only
-  move a copy's start by a cycle or two where the specification sets no
-  latency. The gate-open ones stand in signoff/pending under a `tool:` row
-  per level, because the command's proof leaves them undecided although its
-  help says such enables are replaced; the gate monitor (an extra testbench)
-  stands in and catches them. The other survivors stand as project rows
-  (`own_bench:*`) with their figures. The partition's release run therefore
-  fails on that item alone.
-- **The top's release run was not made.** It takes as long as the whole run,
-  two top runs do not fit in this machine's 47 GB together (an attempt beside
-  the whole run was killed at 46 GB), and it would have ended after the time
-  left. Its mutant item would fail as the partition's does.
+  only hold a regional clock gate open (eight of the 30-mutant draws, one of
+  the control draw), five change no port that the runs showed (partition 8;
+  top 4, 18, 24 and 31), and two only move a copy's start by a cycle or two
+  where the specification sets no latency (partition 0 and 7). The gate
+  monitor (an extra testbench, which a release does not count) catches the
+  gate-open ones. The command's proof does not replace them: at the partition
+  it finds an output change once every input is free, and at the top it ends
+  at its time limit. Each survivor stands as a project row (`own_bench:*`) in
+  signoff/pending with its figure. Earlier `tool:` rows, which said that the
+  proof left the gate-open ones undecided, were withdrawn at commit 0762617,
+  because the partition's proof logs show a verdict and the top's only the
+  time limit that the command documents. The release runs therefore fail the
+  mutant item, with no open row that the command matches.
+- **Release runs.** Both levels' release runs on run L's build fail the
+  mutant item alone (above) and pass every other check at the release bars
+  (27 and 29 checks passed), so release 1.0 is not signed off by the
+  command's release run. Their verdict lines and items are in
+  runs/clean_run_l.rst.
 - **DRC is sampled.** The deck runs on 36 of the partition's 100 windows and
   504 of the top's 2,520 per run. Four draws of the earlier run J layout
   passed; their overlap was not counted.
