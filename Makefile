@@ -6,6 +6,14 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
+# ----------------------------------------------------------------------------
+# Content stamps of committed files
+# ----------------------------------------------------------------------------
+# Rules read committed files through a stamp that is rewritten only when the
+# file's content changes, because a fresh checkout gives every file a new
+# date and would otherwise rerun every stage of an existing build.
+source_stamps = $(patsubst %,build/sources/%.sum,$(1))
+
 include flow/flow.mk
 include flow/views.mk
 include flow/handoff.mk
@@ -53,7 +61,7 @@ early: place-port_group synth-bulwark_fe
 # ----------------------------------------------------------------------------
 # Bump sites of the top, the static drop's sources
 # ----------------------------------------------------------------------------
-signoff/bulwark_fe.bumps.toml: scripts/bump_sites.py
+signoff/bulwark_fe.bumps.toml: $(call source_stamps,scripts/bump_sites.py)
 	python3 scripts/bump_sites.py $@
 
 # ----------------------------------------------------------------------------

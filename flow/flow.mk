@@ -27,6 +27,11 @@ PG_VIEWS      := $(BUILD)/port_group/views
 .PHONY: FORCE
 FORCE:
 
+build/sources/%.sum: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 define stamp
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
@@ -171,7 +176,7 @@ $(PG_FINAL)/final.sum: $(PG)/5_2_route.odb $(PG_SDC) $(COMMON_TCL) $(FLOW_DIR)/p
 $(PG_FINAL)/6_final.odb: $(PG_FINAL)/final.sum
 	$(call run_stage,port_group,finish.tcl,6_final,$(PG_ENV) FINAL_DIR=$(PG_FINAL))
 
-$(PG_FINAL)/6_final.gds: $(PG_FINAL)/6_final.odb scripts/gds_merge.py
+$(PG_FINAL)/6_final.gds: $(PG_FINAL)/6_final.odb $(call source_stamps,scripts/gds_merge.py)
 	@echo "port_group: 6_final.gds"
 	@$(PYTHON) scripts/gds_merge.py --def $(PG_FINAL)/6_final.def --top port_group \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(CELL_LEF)) \
@@ -183,7 +188,7 @@ $(PG_FINAL)/6_final.gds: $(PG_FINAL)/6_final.odb scripts/gds_merge.py
 # ----------------------------------------------------------------------------
 PG_CLOCK_REPORTS := $(foreach corner,SS TT FF,$(PG)/reports/clocks_$(corner).txt)
 
-$(PG)/reports/clocks_%.txt: $(PG_FINAL)/6_final.odb scripts/clock_report.tcl $(PG_SDC) $(COMMON_TCL)
+$(PG)/reports/clocks_%.txt: $(PG_FINAL)/6_final.odb $(call source_stamps,scripts/clock_report.tcl $(PG_SDC) $(COMMON_TCL))
 	@mkdir -p $(@D)
 	@echo "port_group: clock report $*"
 	@env FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(PG_SDC) CORNER=$* \
@@ -244,7 +249,7 @@ $(TOP_FINAL)/6_final.odb: $(TOP_FINAL)/final.sum
 	$(call run_stage,bulwark_fe,eco.tcl,6_eco,$(TOP_REPAIR_ENV) FINAL_DIR=$(TOP_FINAL))
 
 # The SRAMs have no layout in the kit and stay empty cells, as black boxes
-$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.odb $(PG_FINAL)/6_final.gds scripts/gds_merge.py
+$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.odb $(PG_FINAL)/6_final.gds $(call source_stamps,scripts/gds_merge.py)
 	@echo "bulwark_fe: 6_final.gds"
 	@$(PYTHON) scripts/gds_merge.py --def $(TOP_FINAL)/6_final.def --top bulwark_fe \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(CELL_LEF) $(TOP_MACRO_LEF) $(PG_VIEWS)/port_group.lef) \
@@ -262,7 +267,8 @@ final-bulwark_fe: $(TOP_FINAL)/6_final.gds
 # Supply pins of the abstract stand at the bump sites
 TOP_BUMPS := signoff/bulwark_fe.bumps.toml
 
-$(TOP_FINAL)/bulwark_fe.lef: $(TOP_FINAL)/6_final.odb $(COMMON_TCL) $(FLOW_DIR)/bulwark_fe/abstract.tcl $(TOP_BUMPS)
+$(TOP_FINAL)/bulwark_fe.lef: $(TOP_FINAL)/6_final.odb \
+		$(call source_stamps,$(COMMON_TCL) $(FLOW_DIR)/bulwark_fe/abstract.tcl $(TOP_BUMPS))
 	$(call run_stage,bulwark_fe,abstract.tcl,abstract,$(TOP_ENV) FINAL_DIR=$(TOP_FINAL) BUMPS=$(TOP_BUMPS))
 
 .PHONY: abstract-bulwark_fe picture-bulwark_fe-routed
@@ -289,14 +295,14 @@ TRUNK_REPORTS := $(foreach corner,$(TRUNK_CORNERS),$(TOP)/reports/trunk_$(corner
 TRUNK_FLAT    := $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef \
                  $(PG_FINAL)/6_final.odb $(PG_FINAL)/6_final.v $(PG_VIEWS)/port_group.lef $(PG_VIEWS)/port_group.spef
 
-$(PG)/reports/trunk_%.txt: $(PG_FINAL)/6_final.odb scripts/trunk_report.tcl $(PG_SDC) $(COMMON_TCL)
+$(PG)/reports/trunk_%.txt: $(PG_FINAL)/6_final.odb $(call source_stamps,scripts/trunk_report.tcl $(PG_SDC) $(COMMON_TCL))
 	@mkdir -p $(@D)
 	@echo "port_group: trunk report $*"
 	@env $(TRUNK_ENV) SDC=$(PG_SDC) CORNER=$* DATABASE=$(PG_FINAL)/6_final.odb REPORT=$@ \
 	  $(PNR) $(PNR_FLAGS) scripts/trunk_report.tcl > $(PG)/logs/trunk_$*.log 2>&1 \
 	  || { rm -f $@; tail -20 $(PG)/logs/trunk_$*.log; exit 1; }
 
-$(TOP)/reports/clock_sinks_%.txt: $(TRUNK_FLAT) scripts/trunk_report.tcl $(TOP_SDC) $(COMMON_TCL)
+$(TOP)/reports/clock_sinks_%.txt: $(TRUNK_FLAT) $(call source_stamps,scripts/trunk_report.tcl $(TOP_SDC) $(COMMON_TCL))
 	@mkdir -p $(@D)
 	@echo "bulwark_fe: flat clock sinks $*"
 	@env $(FLAT_ENV) LOAD=flat CORNER=$* SDC=$(TOP_SDC) PARTITION_INSTANCES="$(PG_INSTANCES)" REPORT=$@ \
@@ -304,7 +310,7 @@ $(TOP)/reports/clock_sinks_%.txt: $(TRUNK_FLAT) scripts/trunk_report.tcl $(TOP_S
 	  || { rm -f $@; tail -20 $(TOP)/logs/clock_sinks_$*.log; exit 1; }
 
 $(TOP)/reports/trunk_%.txt: $(TOP_FINAL)/6_final.odb $(PG)/reports/trunk_%.txt $(TOP)/reports/clock_sinks_%.txt \
-		scripts/trunk_report.tcl $(TOP_SDC) $(COMMON_TCL)
+		$(call source_stamps,scripts/trunk_report.tcl $(TOP_SDC) $(COMMON_TCL))
 	@mkdir -p $(@D)
 	@echo "bulwark_fe: trunk report $*"
 	@env $(TRUNK_ENV) $(TOP_ENV) CORNER=$* DATABASE=$(TOP_FINAL)/6_final.odb \
@@ -320,7 +326,7 @@ $(TOP)/reports/trunk_%.txt: $(TOP_FINAL)/6_final.odb $(PG)/reports/trunk_%.txt $
 trunk-report: $(TRUNK_REPORTS)
 trunk-doc: doc/trunk_report.rst
 
-doc/trunk_report.rst: $(TRUNK_REPORTS) scripts/trunk_doc.py
+doc/trunk_report.rst: $(TRUNK_REPORTS) $(call source_stamps,scripts/trunk_doc.py)
 	$(PYTHON) scripts/trunk_doc.py --slow $(TOP)/reports/trunk_SS.txt --fast $(TOP)/reports/trunk_FF.txt \
 	  $(if $(TRUNK_RUN),--run "$(TRUNK_RUN)") --out $@
 
@@ -339,8 +345,8 @@ FLAT_ENV       = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="
                  PARTITION_NETLIST=$(PG_FINAL)/6_final.v PARTITION_SPEF=$(PG_VIEWS)/port_group.spef \
                  PARTITION_CLOCK_MAP="$(PG_CLOCK_MAP)"
 
-$(TOP)/reports/flat_%.txt: $(TOP_FINAL)/6_final.odb $(PG_VIEWS)/port_group.lef scripts/flat_timing.tcl \
-		$(TOP_SDC) constraints/bulwark_fe_shift.sdc $(PG_SDC) constraints/port_group_shift.sdc $(COMMON_TCL)
+$(TOP)/reports/flat_%.txt: $(TOP_FINAL)/6_final.odb $(PG_VIEWS)/port_group.lef $(call source_stamps,scripts/flat_timing.tcl \
+		$(TOP_SDC) constraints/bulwark_fe_shift.sdc $(PG_SDC) constraints/port_group_shift.sdc $(COMMON_TCL))
 	@mkdir -p $(@D)
 	@echo "bulwark_fe: flat timing $*"
 	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
@@ -393,12 +399,13 @@ check-flat_timing-cases: $(TOP_FINAL)/6_final.odb
 # (yellow). The SRAMs have no layout and are drawn from their LEF outlines.
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-doc/images/port_group.png: $(PG_FINAL)/6_final.gds scripts/routed_picture.py
+doc/images/port_group.png: $(PG_FINAL)/6_final.gds $(call source_stamps,scripts/routed_picture.py)
 	@mkdir -p $(@D) $(PG)/logs
 	$(PICTURE_PYTHON) scripts/routed_picture.py --def $(PG_FINAL)/6_final.def --gds $(PG_FINAL)/6_final.gds \
 	  --wires 40 --wires 50 --width 240 --png $@ > $(PG)/logs/picture.log 2>&1
 
-doc/images/bulwark_fe.png: $(TOP_FINAL)/6_final.gds $(PG_FINAL)/6_final.def $(PG_VIEWS)/port_group.lef scripts/routed_picture.py
+doc/images/bulwark_fe.png: $(TOP_FINAL)/6_final.gds $(PG_FINAL)/6_final.def $(PG_VIEWS)/port_group.lef \
+		$(call source_stamps,scripts/routed_picture.py)
 	@mkdir -p $(@D) $(TOP)/logs
 	$(PICTURE_PYTHON) scripts/routed_picture.py --def $(TOP_FINAL)/6_final.def --gds $(TOP_FINAL)/6_final.gds \
 	  --partition port_group --partition-def $(PG_FINAL)/6_final.def \

@@ -86,8 +86,8 @@ endef
 PG_NETLIST_ENV = $(PG_COMPARE_ENV) NETLIST=$(PG_FINAL)/6_final.v SPEF=$(PG_VIEWS)/port_group.spef
 PG_VIEW_ENV    = $(PG_COMPARE_ENV) VIEW_LEF=$(PG_VIEWS)/port_group.lef
 
-$(PG_REPORTS)/views_%_netlist.txt: $(PG_FINAL)/6_final.odb $(PG_VIEWS)/port_group.lef $(PG_SDC) \
-		$(COMMON_TCL) scripts/view_compare.tcl
+$(PG_REPORTS)/views_%_netlist.txt: $(PG_FINAL)/6_final.odb $(PG_VIEWS)/port_group.lef \
+		$(call source_stamps,$(PG_SDC) $(COMMON_TCL) scripts/view_compare.tcl)
 	$(call compare_netlist,port_group,$(PG_NETLIST_ENV))
 
 $(PG_VIEW_CHECK): $(PG_REPORTS)/views_%.txt: $(PG_REPORTS)/views_%_netlist.txt $(PG_VIEW_LIBS)
@@ -102,7 +102,7 @@ TOP_NETLIST_ENV = $(TOP_COMPARE_ENV) NETLIST=$(TOP_FINAL)/6_final.v SPEF=$(TOP_F
 TOP_VIEW_ENV    = $(TOP_COMPARE_ENV) VIEW_LEF=$(TOP_FINAL)/bulwark_fe.lef
 
 $(TOP_REPORTS)/views_%_netlist.txt: $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.spef $(PG_VIEWS)/port_group.lef \
-		$(PG_VIEW_LIBS) $(TOP_SDC) $(COMMON_TCL) scripts/view_compare.tcl
+		$(PG_VIEW_LIBS) $(call source_stamps,$(TOP_SDC) $(COMMON_TCL) scripts/view_compare.tcl)
 	$(call compare_netlist,bulwark_fe,$(TOP_NETLIST_ENV))
 
 $(TOP_VIEW_CHECK): $(TOP_REPORTS)/views_%.txt: $(TOP_REPORTS)/views_%_netlist.txt $(TOP_VIEW_LIBS) \
