@@ -50,7 +50,7 @@ define run_stage
 endef
 
 COMMON_TCL := $(FLOW_DIR)/kit.tcl
-SCAN_TCL   := $(FLOW_DIR)/scan_swap.tcl
+SCAN_TCL   := $(FLOW_DIR)/register_polarity.tcl $(FLOW_DIR)/scan_swap.tcl
 PLACE_TCL  := $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/report_place.tcl
 
 # ----------------------------------------------------------------------------

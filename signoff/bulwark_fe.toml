@@ -6,7 +6,7 @@ include = ["signoff/bulwark_fe.limits.toml", "signoff/bulwark_fe.bumps.toml"]
 design  = "design.json"
 
 [files]
-synth = "build/bulwark_fe/synth/synth.v"
+synth = "build/bulwark_fe/2_polarity.v"
 def   = "build/bulwark_fe/final/6_final.def"
 gds   = "build/bulwark_fe/final/6_final.gds"
 

@@ -6,7 +6,7 @@ include = "signoff/port_group.limits.toml"
 design  = "designs/port_group.json"
 
 [files]
-synth = "build/port_group/synth/synth.v"
+synth = "build/port_group/2_polarity.v"
 def   = "build/port_group/final/6_final.def"
 gds   = "build/port_group/final/6_final.gds"
 

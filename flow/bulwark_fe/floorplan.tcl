@@ -237,6 +237,31 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Register polarity
+# ----------------------------------------------------------------------------
+# Both sides of every clock-domain crossing keep their polarity, so that the
+# synchronizers and qualified words stay as the crossing schemes describe them.
+# So do the enable flops and the reachability input register, which later
+# steps find by name, and the data paths for which the RTL check finds no
+# partner once inverted.
+set polarity_keep {
+  *_sync.* *u_core_reset.* *u_mgmt_reset.*
+  *u_register_port.request_q* *u_register_port.done_q* *u_register_port.hold_write_q*
+  *u_register_port.hold_address_q* *u_register_port.hold_data_q* *u_register_port.core_read_data_q*
+  bank_enable_q* *u_reach.ready_q* *u_reach.update_q* *u_reach.update_link_q* *u_reach.update_row_q*
+  *u_hub.path1_data_q* *u_hub.path2_data_q* *u_intake.delay1_data_q* *u_intake.delay2_data_q*
+  *u_intake.delay3_data_q* *u_queue.bitmap_q* *u_queue.pointer_q* *u_queue.write_pointer_q*
+  *u_queue.write_parity_q* *u_queue.link_q* *u_queue.read_link_q* *u_split.sub_bitmap_q*
+  *u_register_port.core_data_q* *u_register_map.staged_low_q* *u_register_map.read_data_q*
+}
+
+# The intake and read-hub pipelines cross between clock trees, where a link
+# from flop to flop without its inverter took two or three hold buffers.
+set polarity_keep_links 1
+source $::env(FLOW_DIR)/register_polarity.tcl
+write_verilog $::env(OUT_DIR)/2_polarity.v
+
+# ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
 tapcell -distance 25 \

@@ -75,6 +75,21 @@ source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M5 -clock M4-M5
 
 # ----------------------------------------------------------------------------
+# Register polarity
+# ----------------------------------------------------------------------------
+# Both sides of every clock-domain crossing keep their polarity, so that the
+# synchronizers and qualified words stay as the crossing schemes describe them.
+# The RTL check finds no partner for the inverted prefetch and fetch bitmaps
+# and pointers, so they keep theirs too.
+set polarity_keep {
+  *_sync.* *gray_q* *u_path_reset.* *u_fifo.storage*
+  *u_prefetch.head_bitmap_q* *u_prefetch.second_bitmap_q* *u_prefetch.second_pointer_q* *u_fetch_port.bitmap_q*
+}
+set polarity_keep_links 0
+source $::env(FLOW_DIR)/register_polarity.tcl
+write_verilog $::env(OUT_DIR)/2_polarity.v
+
+# ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
 tapcell -distance 25 \
