@@ -162,7 +162,7 @@ $(PG)/4_cts.odb: $(PG)/4_cts.sum
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-$(PG)/5_route.sum: $(PG)/4_cts.odb $(PG_SDC) $(COMMON_TCL) $(FLOW_DIR)/port_group/route.tcl FORCE
+$(PG)/5_route.sum: $(PG)/4_cts.odb $(PG_SDC) $(COMMON_TCL) $(FLOW_DIR)/hold_endpoints.tcl $(FLOW_DIR)/port_group/route.tcl FORCE
 	$(stamp)
 $(PG)/5_2_route.odb: private PNR_THREADS = 8
 $(PG)/5_2_route.odb: $(PG)/5_route.sum
@@ -232,7 +232,7 @@ $(TOP)/4_cts.odb: private PNR_THREADS = 8
 $(TOP)/4_cts.odb: $(TOP)/4_cts.sum
 	$(call run_stage,bulwark_fe,cts.tcl,4_cts,$(TOP_REPAIR_ENV))
 
-$(TOP)/5_route.sum: $(TOP)/4_cts.odb $(TOP_SDC) $(COMMON_TCL) $(FLOW_DIR)/bulwark_fe/route.tcl FORCE
+$(TOP)/5_route.sum: $(TOP)/4_cts.odb $(TOP_SDC) $(COMMON_TCL) $(FLOW_DIR)/hold_endpoints.tcl $(FLOW_DIR)/bulwark_fe/route.tcl FORCE
 	$(stamp)
 $(TOP)/5_2_route.odb: private PNR_THREADS = 8
 $(TOP)/5_2_route.odb: $(TOP)/5_route.sum
@@ -414,3 +414,36 @@ doc/images/bulwark_fe.png: $(TOP_FINAL)/6_final.gds $(PG_FINAL)/6_final.def $(PG
 
 .PHONY: pictures
 pictures: doc/images/port_group.png doc/images/bulwark_fe.png
+
+# ----------------------------------------------------------------------------
+# Hold margins against the sign-off extraction
+# ----------------------------------------------------------------------------
+# After a whole sign-off run, each level's final database is timed at FF with
+# the placement estimate and with the sign-off command's extracted
+# parasitics, and both are compared with the global-route estimate that the
+# route stage wrote after its repair. The repair margins of the clock tree
+# and route stages rest on these differences.
+HOLD_ENV = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=FF
+
+define hold_margin
+	@mkdir -p $(BUILD)/$(1)/reports
+	@echo "$(1): hold margin"
+	@env $(HOLD_ENV) $(2) DATABASE=$(BUILD)/$(1)/final/6_final.odb PARASITICS=placement \
+	  REPORT=$(BUILD)/$(1)/reports/hold_placement_FF.txt $(PNR) $(PNR_FLAGS) scripts/hold_margin.tcl \
+	  > $(BUILD)/$(1)/logs/hold_placement.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/hold_placement.log; exit 1; }
+	@env $(HOLD_ENV) $(2) DATABASE=$(BUILD)/$(1)/final/6_final.odb PARASITICS=spef \
+	  SPEF=$(BUILD)/signoff/$(1)_full/parasitics/FF.spef REPORT=$(BUILD)/$(1)/reports/hold_signoff_FF.txt \
+	  $(PNR) $(PNR_FLAGS) scripts/hold_margin.tcl \
+	  > $(BUILD)/$(1)/logs/hold_signoff.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/hold_signoff.log; exit 1; }
+	@set -o pipefail; { echo "placement estimate against sign-off extraction" \
+	   && $(PYTHON) scripts/hold_margin.py --estimate $(BUILD)/$(1)/reports/hold_placement_FF.txt \
+	     --extracted $(BUILD)/$(1)/reports/hold_signoff_FF.txt \
+	   && echo && echo "global-route estimate after repair against sign-off extraction" \
+	   && $(PYTHON) scripts/hold_margin.py --estimate $(BUILD)/$(1)/reports/5_1_hold_endpoints.txt \
+	     --extracted $(BUILD)/$(1)/reports/hold_signoff_FF.txt; } | tee $(BUILD)/$(1)/reports/hold_margin.txt
+endef
+
+.PHONY: hold-margin
+hold-margin:
+	$(call hold_margin,port_group,SDC=$(PG_SDC))
+	$(call hold_margin,bulwark_fe,SDC=$(TOP_SDC) $(TOP_ENV))

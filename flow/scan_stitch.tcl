@@ -90,8 +90,8 @@ proc first_stage {inst clock} {
 # ----------------------------------------------------------------------------
 # Order by location
 # ----------------------------------------------------------------------------
-# A domain is cut into horizontal bands of equal count, one a chain, and each
-# band is walked in columns of band_width, up and down in turn.
+# A group is walked in columns of band_width, up and down in turn, and the
+# walk of a domain is cut into chains of equal length.
 proc flop_center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -120,22 +120,39 @@ set report [open $::env(OUT_DIR)/scan_chains.txt w]
 puts $report [format "%-6s %-10s %6s  %-50s %s" chain clock length first last]
 set index 0
 
-dict for {clock flops} $domains {
-  set keyed {}
+# Flops that share a clock net (a regional gate, or the clock itself) are
+# walked as one group, and the groups follow one another from south to
+# north, so that a chain crosses from one gate's tree to another's only at a
+# group's end. Neighbours on two trees would see the skew between them as
+# hold time on the scan path.
+proc clock_groups {flops} {
+  set groups {}
   foreach inst $flops {
-    lappend keyed [list [lindex [flop_center $inst] 1] $inst]
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  set by_height {}
-  foreach entry [lsort -integer -index 0 $keyed] {
-    lappend by_height [lindex $entry 1]
+  set keyed {}
+  dict for {net members} $groups {
+    set sum 0
+    foreach inst $members {
+      incr sum [lindex [flop_center $inst] 1]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $net]
+  }
+  lmap entry [lsort -integer -index 0 $keyed] {dict get $groups [lindex $entry 1]}
+}
+
+dict for {clock flops} $domains {
+  set walk {}
+  foreach group [clock_groups $flops] {
+    set walk [concat $walk [order_band $group [expr {int($band_width * $dbu)}]]]
   }
 
   set count [dict get $chains $clock]
-  set total [llength $by_height]
+  set total [llength $walk]
   for {set band 0} {$band < $count} {incr band} {
     set first [expr {$band * $total / $count}]
     set last  [expr {($band + 1) * $total / $count - 1}]
-    set order [order_band [lrange $by_height $first $last] [expr {int($band_width * $dbu)}]]
+    set order [lrange $walk $first $last]
 
     # A synchronizer's first stage must not drive the scan output, because
     # that path would leave the domain before the second stage.

@@ -356,12 +356,28 @@ set_false_path -from [get_ports scan_en]
 # ----------------------------------------------------------------------------
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# The hold margin covers the largest difference between the placement
+# estimate and the sign-off extraction at FF on endpoints within 30 ps of
+# the bar (7.1 ps, Release 1.1 Area and Power Recovery, section 4.3).
 set setup_margin 20
-set hold_margin  25
+set hold_margin  8
 
-# Every port gets a buffer of its own, since most link ports would otherwise
-# meet a partition pin directly and leave the port's load to the partition.
+# Every port that reaches the top's own logic gets a buffer of its own. A
+# port that meets only partition pins keeps none, because the partition
+# buffers each of its pins and a second buffer would only repeat it.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+set repeated {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(input|output)[0-9]+$} [$inst getName] -> side]} continue
+  set inner [[$inst findITerm [expr {$side eq "input" ? "Y" : "A"}]] getNet]
+  set pins  [lmap iterm [$inner getITerms] {if {[$iterm getInst] eq $inst} continue; set iterm}]
+  set other [lmap iterm $pins {if {[[[$iterm getInst] getMaster] getName] eq "port_group"} continue; set iterm}]
+  if {[llength $pins] > 0 && [llength $other] == 0} {
+    lappend repeated [$inst getName]
+  }
+}
+puts "Port buffers left out    [llength $repeated]"
+remove_buffers [get_cells $repeated]
 detailed_placement
 
 estimate_parasitics -placement

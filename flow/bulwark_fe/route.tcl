@@ -4,6 +4,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/hold_endpoints.tcl
 read_db $::env(OUT_DIR)/4_cts.odb
 
 set ::clock_tree_built 1
@@ -35,10 +36,19 @@ global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
+# The hold margin covers the difference between the global-route estimate
+# and the sign-off extraction at FF (Release 1.1 Area and Power Recovery,
+# section 4.3).
 set setup_margin 10
-set hold_margin  25
+set hold_margin  8
 
+# The constraints are read again on the routes, because the port budgets
+# take their reference register from the clock arrivals at reading time.
 estimate_parasitics -global_routing
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 report_worst_slack -max
 report_worst_slack -min
 
@@ -133,6 +143,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/5_1_setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/5_1_hold.txt
+write_hold_endpoints $report_dir/5_1_hold_endpoints.txt
 
 write_def $::env(OUT_DIR)/5_1_grt.def
 write_db  $::env(OUT_DIR)/5_1_grt.odb

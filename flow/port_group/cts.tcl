@@ -152,8 +152,11 @@ set_false_path -from [get_ports scan_en]
 # the smallest sizes would otherwise leave out.
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# The hold margin covers the largest difference between the placement
+# estimate and the sign-off extraction at FF on endpoints within 30 ps of
+# the bar (7.1 ps, Release 1.1 Area and Power Recovery, section 4.3).
 set setup_margin 20
-set hold_margin  25
+set hold_margin  8
 
 estimate_parasitics -placement
 repair_design
