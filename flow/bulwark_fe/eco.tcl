@@ -37,14 +37,28 @@ proc slew_violators {} {
   return [lsort -unique $pins]
 }
 
+# A pin over its limit is mended at the driver of its net, which is the pin
+# itself where it is an output
+proc net_driver {pin_name} {
+  set pin [get_pins $pin_name]
+  if {[get_property $pin direction] eq "output"} {
+    return [get_cells -of_objects $pin]
+  }
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    error "$pin_name is over its slew limit, and its net has no single driving pin"
+  }
+  get_cells -of_objects $drivers
+}
+
 set violators [slew_violators]
+set drivers   [lsort -unique [lmap pin_name $violators {get_full_name [net_driver $pin_name]}]]
 set swapped {}
-foreach pin_name $violators {
-  set inst   [get_cells -of_objects [get_pins $pin_name]]
-  set name   [get_full_name $inst]
+foreach name $drivers {
+  set inst   [get_cells $name]
   set master [get_property [get_lib_cells -of_objects $inst] name]
   if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} faster]} {
-    error "$pin_name is over its slew limit, and $master has no faster threshold of its size"
+    error "$name drives a pin over its slew limit, and $master has no faster threshold of its size"
   }
   replace_cell $name $faster
   lappend swapped [list $name $master $faster]

@@ -57,7 +57,14 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 \
 # ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -density $density -skip_initial_place
+# Timing weights the nets, but the placer's own buffering is left out: with
+# ideal clocks and no routes it buffered thousands of nets that had slack,
+# and the repair after the clock tree times the real paths.
+global_placement -timing_driven -density $density -skip_initial_place -keep_resize_below_overflow 0
+# The nets over a limit of the kit before repair, which the repair buffers
+file mkdir $::env(OUT_DIR)/reports
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(OUT_DIR)/reports/3_place_design_rules.txt
 repair_design -max_wire_length $max_wire
 detailed_placement
 check_placement
