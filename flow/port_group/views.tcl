@@ -41,6 +41,27 @@ read_spef  $view_dir/port_group.spef
 if {$view eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/port_group.lef
   write_sdc -no_timestamp $view_dir/port_group.sdc
+
+  # The abstract obstructs M1 to M5 but none of the cut layers between them,
+  # so V0 to V4 are obstructed over the whole outline as well.
+  set lef  [open $view_dir/port_group.lef]
+  set text [read $lef]
+  close $lef
+  set die  [[ord::get_db_block] getDieArea]
+  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+  set rect [format "     RECT  %g %g %g %g ;" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  set cuts ""
+  foreach layer {V0 V1 V2 V3 V4} {
+    append cuts "    LAYER $layer ;\n$rect\n"
+  }
+  set at [string last "  END\nEND port_group" $text]
+  if {$at < 0} {
+    error "no obstruction section in $view_dir/port_group.lef"
+  }
+  set lef [open $view_dir/port_group.lef w]
+  puts -nonewline $lef "[string range $text 0 [expr {$at - 1}]]$cuts[string range $text $at end]"
+  close $lef
 }
 
 # The reset pins are bounded by set_max_delay -ignore_clock_latency, which the
