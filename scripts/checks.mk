@@ -15,8 +15,8 @@ PG_CHECK_NETLIST  ?= $(firstword $(wildcard build/port_group/3_place.v build/por
 TOP_CHECK_NETLIST ?= $(firstword $(wildcard build/bulwark_fe/3_place.v build/bulwark_fe/synth/synth.v) build/bulwark_fe/3_place.v)
 
 
-.PHONY: check-slvt check-gating
-checks: check-slvt check-gating
+.PHONY: check-slvt check-gating check-cell-classes
+checks: check-slvt check-gating check-cell-classes
 
 check-slvt:
 	@echo "SLVT share, $(PG_CHECK_NETLIST)"
@@ -32,9 +32,18 @@ check-gating:
 		--block port_group $(PG_CHECK_NETLIST) --limit $(GATED_LIMIT_PCT)
 
 # ----------------------------------------------------------------------------
+# Cell classes by stage
+# ----------------------------------------------------------------------------
+# Counts only, so a finished build passes unless an input is missing or unread
+check-cell-classes:
+	@echo "cell classes, both levels at every stage"
+	@$(PYTHON) scripts/cell_classes.py --build build --out $(CHECK_DIR)/cell_classes.txt
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
-check-bad-inputs: $(notdir $(wildcard tests/cases/slvt_bad_* tests/cases/gating_bad_*))
+check-bad-inputs: $(notdir $(wildcard tests/cases/slvt_bad_* tests/cases/gating_bad_* \
+	tests/cases/cell_classes_bad_*))
 
 slvt_bad_%:
 	@mkdir -p $(CASE_DIR)
@@ -46,3 +55,7 @@ gating_bad_%:
 	@$(PYTHON) scripts/check_gating.py tests/cases/$@/netlist.v --clock core_clk --limit $(GATED_LIMIT_PCT) \
 		> $(CASE_DIR)/verdict.txt; $(EXPECT_FAILURE)
 
+cell_classes_bad_%:
+	@mkdir -p $(CASE_DIR)
+	@$(PYTHON) scripts/cell_classes.py --input port_group place tests/cases/$@/place.def \
+		--out $(CASE_DIR)/cell_classes.txt > $(CASE_DIR)/verdict.txt; $(EXPECT_FAILURE)
