@@ -52,8 +52,8 @@ synth: synth-port_group synth-bulwark_fe
 synth-port_group: build/port_group/synth/synth.v
 synth-bulwark_fe: build/bulwark_fe/synth/synth.v
 
-build/port_group/synth/synth.v: tools/synth.tcl constraints/port_group_func.sdc \
-		$(PORT_GROUP_FILES) $(wildcard rtl/common/*.sv rtl/port_group/*.sv)
+build/port_group/synth/synth.v: $(call source_stamps,tools/synth.tcl constraints/port_group_func.sdc \
+		$(PORT_GROUP_FILES) $(wildcard rtl/common/*.sv rtl/port_group/*.sv))
 	@rm -f $@
 	@mkdir -p $(@D)
 	@echo "port_group: synthesis"
@@ -64,8 +64,8 @@ build/port_group/synth/synth.v: tools/synth.tcl constraints/port_group_func.sdc 
 	@grep -h "FLOW-040" $(@D)/synth.log || true
 	@cat $(@D)/counts.txt
 
-build/bulwark_fe/synth/synth.v: tools/synth.tcl constraints/bulwark_fe_func.sdc \
-		$(BULWARK_FE_FILES) $(wildcard rtl/*/*.sv) $(PORT_GROUP_LIB)
+build/bulwark_fe/synth/synth.v: $(call source_stamps,tools/synth.tcl constraints/bulwark_fe_func.sdc \
+		$(BULWARK_FE_FILES) $(wildcard rtl/*/*.sv)) $(PORT_GROUP_LIB)
 	@rm -f $@
 	@mkdir -p $(@D)
 	@echo "bulwark_fe: synthesis"
