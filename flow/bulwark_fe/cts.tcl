@@ -362,22 +362,11 @@ unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set setup_margin 20
 set hold_margin  8
 
-# Every port that reaches the top's own logic gets a buffer of its own. A
-# port that meets only partition pins keeps none, because the partition
-# buffers each of its pins and a second buffer would only repeat it.
+# Every port gets a buffer of its own, since most link ports would otherwise
+# meet a partition pin directly and leave the port's load to the partition.
+# The sign-off's electrical check asks for a buffer at every port, and the
+# trial without the 672 that meet only partition pins failed it on 566.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
-set repeated {}
-foreach inst [$block getInsts] {
-  if {![regexp {^(input|output)[0-9]+$} [$inst getName] -> side]} continue
-  set inner [[$inst findITerm [expr {$side eq "input" ? "Y" : "A"}]] getNet]
-  set pins  [lmap iterm [$inner getITerms] {if {[$iterm getInst] eq $inst} continue; set iterm}]
-  set other [lmap iterm $pins {if {[[[$iterm getInst] getMaster] getName] eq "port_group"} continue; set iterm}]
-  if {[llength $pins] > 0 && [llength $other] == 0} {
-    lappend repeated [$inst getName]
-  }
-}
-puts "Port buffers left out    [llength $repeated]"
-remove_buffers [get_cells $repeated]
 detailed_placement
 
 estimate_parasitics -placement
