@@ -56,6 +56,12 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
+
+# Hold buffers come after the design-rule repair, and the weakest of them
+# can drive a net over its slew limit once extracted (a routed trial of
+# release 1.1 left one that no threshold swap mended), so the design rules are
+# repaired again with a margin for extraction.
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 
 # ----------------------------------------------------------------------------
