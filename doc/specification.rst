@@ -496,7 +496,7 @@ The top places each partition's gate at the trunk's common arrival, so it
 drives the partition's core_clk pin 15 ps earlier. The measured arrivals of
 the nine gates, the slice's insertion delay and skew, and the pg_clk
 insertion and skew of each partition copy are given in the Bulwark-FE Clock
-Trunk Report, which is generated from the trunk reports of run L.
+Trunk Report, which is generated from the trunk reports of run M.
 
 8 Floorplan
 ===========
@@ -660,19 +660,50 @@ Slice at placement, cells        100,000      117,000      152,947   placement r
                                                                      run D
 Slice at placement, cells        100,000      117,000      145,768   run L
 Slice after routing, cells                                 169,017   run L
+Slice at placement, cells        100,000      117,000      135,647   run M
+Slice after routing, cells                                 148,789   run M
 ===============================  ===========  ===========  ========  ====================
 
 Both levels are larger than planned mainly because of inverters after
 flops. The kit's flops have only an inverted output, and synthesis keeps the
 polarity of every register, so most flops drive an inverter. The top holds
 8,147 inverters, of which 6,067 take a flop's output directly, and the
-partition 2,072, of which 1,334 do. Over the slice, with four partitions,
-that is 11,403 cells that a netlist free to invert its registers would not
-need. The top also holds about 1,700 more flops than the estimate. The counts are those of the design as written, with no logic added
-or removed to meet the estimates. The slice count at placement is that of the
-SLVT check, with the partition's placed netlist counted four times, before
-the clock trees and hold repair. After those steps the partition holds 31,277
-placed cells at depth 12 (run D).
+partition 2,072, of which 1,334 do, 11,403 over the slice with four
+partitions. The top also holds about 1,700 more flops than the estimate. The
+counts are those of the design as written, with no logic added or removed
+to meet the estimates.
+
+From release 1.1 the floorplan stage stores a register inverted where that
+removes more cells than it adds. Most of the inverters that stay feed the
+register's own enable multiplexer and other logic as well, so they are
+needed in either polarity, and the registers for which the RTL check finds
+no partner once inverted keep their polarity (Release 1.1 Area and Power
+Recovery, section 3).
+
+The cells of the slice after routing are counted by class by the project's
+cell count (``make checks``), with four partitions, taps and fill left out.
+The following table gives them for release 1.0 (run L) and release 1.1
+(run M).
+
+==============================  =========  =========  =========  =========  =========  =========
+Class                           part. 1.0  part. 1.1  top 1.0    top 1.1    slice 1.0  slice 1.1
+==============================  =========  =========  =========  =========  =========  =========
+flops                               7,571      7,571      8,296      8,296     38,580     38,580
+inverters on a flop's output        1,147      1,051      4,997      5,539      9,585      9,743
+other synthesized logic            13,070     13,058     22,272     21,868     74,552     74,100
+hold buffers                        3,070        553      5,506      2,518     17,786      4,730
+repair cells                        2,472      1,447     13,066     10,489     22,954     16,277
+port and scan-out buffers             637        640      1,567      1,504      4,115      4,064
+clock gates, trees and trunk          203        163        389        400      1,201      1,052
+tie cells                               3          3        232        231        244        243
+cells                              28,173     24,486     56,325     50,845    169,017    148,789
+==============================  =========  =========  =========  =========  =========  =========
+
+The partition columns are one copy. Release 1.1 holds 148,789 cells after
+routing against 169,017, with hold buffers down from 17,786 to 4,730 and
+repair cells from 22,954 to 16,277. The largest share of the repair cells
+that remain buffers the top's 256-bit buses between the intake, the buffer
+banks, the read hub and the partitions, which span about 200 um.
 
 9.4 Area and outline
 --------------------
@@ -781,19 +812,21 @@ about 94 um across and takes its supply on its own M5 straps directly below
 the top's mesh, so it is given 0.5% (3.5 mV at 0.7 V). The top takes 2.5%
 (17.5 mV at 0.7 V).
 
-The partition's sign-off of run L reports 10.08 mW and a static drop of
-0.169% on VSS and 0.144% on VDD, within its share. The top's sign-off of run
-L reports 161.2 mW and 1.905% (13.3 mV) on VSS and 1.897% on VDD, within the
-top's share.
+The partition's sign-off of run M reports 9.91 mW and a static drop of
+0.166% on VSS and 0.160% on VDD, within its share. The top's sign-off of run
+M reports 160.7 mW and a static drop of 1.906% (13.3 mV) on VSS and 1.768% on
+VDD, within the top's share. Release 1.0 (run L)
+reported 10.08 mW and 161.2 mW.
 
 9.8 Cell mix
 ------------
 
 SLVT cells may make up at most 28% of the cells at each level, which holds
-the die leakage budget. The SLVT check counts 1.0% of the slice's 145,768
-cells at placement, 2.9% of the top's own cells and 0.0% of the partition's
-(8 cells). It was run on the placed netlists of run L. The ECO stage of the
-top adds two SLVT cells after routing.
+the die leakage budget. The SLVT check counts 1.4% of the slice's 135,647
+cells at placement, 2.7% of the top's own cells and 0.8% of the partition's.
+It was run on the placed netlists of run M. The clock trees, the repair
+after them and the top's ECO stage add SLVT cells later, and the share after
+routing is not counted by the check.
 
 10 Verification and sign-off
 ============================
@@ -909,25 +942,22 @@ Reset simulation                   a short four-state simulation in which no
 10.4 Results
 ------------
 
-Run L is one build and sign-off of both levels from a clean checkout, with
-the top's ECO stage in the flow, and its figures against every target are
-listed in the project's README with the run that gave each. The verdicts of
-its sign-off runs are listed in the following table.
+Run M is one build and sign-off of both levels from a clean checkout of
+release 1.1, and its figures against every target are listed in the
+project's README with the run that gave each. The verdicts of its sign-off
+runs are listed in the following table.
 
 ==========================  ===========================================
 Run                         Verdict
 ==========================  ===========================================
-Partition, whole run        SIGNOFF PASS, 27 checks passed
-Top, whole run              SIGNOFF PASS, 29 checks passed
+Partition, whole run        SIGNOFF PASS, 26 checks passed
+Top, whole run              SIGNOFF PASS, 28 checks passed
 Partition, release run      SIGNOFF FAIL on the mutant check alone, whose
                             release bar the design's own testbench misses
                             (22 of 30 against 26)
-Top, release run            SIGNOFF FAIL on the mutant check alone, whose
-                            release bar the design's own testbench misses
-                            (23 of 30 against 26)
+Top, release run            not finished when release 1.1 was recorded
 ==========================  ===========================================
 
-The run is described in the record Clean Sign-off Run L of Both Levels, the
-earlier run K with the failure that the ECO stage mends in Clean Sign-off Run K
-of Both Levels, and the mutant survivors in Mutant Survivors of the
-Testbench.
+The run is described in the record Release 1.1 Area and Power Recovery,
+release 1.0's run L in Clean Sign-off Run L of Both Levels, and the mutant
+survivors in Mutant Survivors of the Testbench.

@@ -47,6 +47,11 @@ bulwark_fe  K    sign-off    +56.9     0         +10.0   0         0    7,420   
 bulwark_fe  K1   partial     +56.9     0         +10.0   0         \-   7,420             clean run K, section 5
 port_group  L    sign-off    +128.0    0         +17.2   0         0    5,121             clean run L
 bulwark_fe  L    sign-off    +56.9     0         +10.0   0         0    7,420             clean run L
+port_group  M1   partial     +81.4     0         +9.2    0         0    \-                release 1.1 record
+bulwark_fe  M1   partial     +69.0     0         +7.4    0         0    \-                release 1.1 record
+bulwark_fe  M3   partial     +90.1     0         +5.4    0         0    \-                release 1.1 record
+port_group  M    sign-off    +81.4     0         +9.2    0         0    4,940             release 1.1 record
+bulwark_fe  M    sign-off    +91.6     0         +6.7    0         0    7,084             release 1.1 record
 ==========  ===  ==========  ========  ========  ======  ========  ===  ================  ======================
 
 Runs P1 and A to D of the partition used FIFO_DEPTH 12. The depth was then set
@@ -65,4 +70,10 @@ record Clean Sign-off Run K of Both Levels gives both. Run L is both levels buil
 signed off by one make signoff from a clean clone of commit cf56346, with
 the ECO stage in the flow; both levels passed, and the release runs of both
 levels ran on its build. The record Clean Sign-off Run L of Both Levels
-gives it.
+gives it. Trial layouts M1 to M3 were built from the working tree of
+release 1.1 into build folders of their own and timed by partial sign-off
+runs (slack and electrical, with rtl and equiv where the polarity step
+changed); the top of M3 failed the electrical check on its port buffers.
+Run M is both levels built and signed off by one make signoff from a clean
+clone of commit e436844; the record Release 1.1 Area and Power Recovery
+gives the trials and the run.

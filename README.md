@@ -15,60 +15,103 @@ The routed top (left) shows the standard cells in grey, the SRAMs in black,
 the four partitions outlined in blue, the core_clk trunk in red from the pin
 at the notch's inner corner and the nine regional clock gates in yellow. The
 routed partition (right) shows its M4 and M5 wiring and its clock gate. Both
-pictures are drawn by `make pictures` from the final GDS of run L.
-
-## Release 1.0
-
-Release 1.0 holds the frozen RTL, the testbench and its reference model,
-both levels through synthesis, floorplan, power grid, scan, placement, the
-planned clock trunk, routing and GDS, the hand-off views of both levels
-(`make handoff`), the project's own checks, the specification, interface,
-integration notes and clock trunk report in doc/, and the sign-off
-configuration of both levels.
-
-Its figures come from run L, one `make signoff` from a clean clone of
-commit cf56346 into an empty build folder, in which both levels passed the
-whole sign-off (runs/clean_run_l.rst). The release runs of both levels ran on
-the same build at commit 0762617, which changed only the open-item rows of
-signoff/pending and a record. The commits after cf56346 change only
-documents, records and those rows. The open items of the release are listed
-below under "What is open".
+pictures are drawn by `make pictures` from the final GDS of run M.
 
 ## Targets and results
 
-The table gives each target of the specification against run L.
+The table gives each target of the specification against run M, one
+`make signoff` from a clean clone of commit e436844 into an empty build
+folder (runs/release_1_1.rst), and the release runs on the same build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Intake throughput (`FIGURE intake_gbps`) | >= 256 Gb/s | 256.00 | run L, testbench workload |
-| Lowest link throughput (`FIGURE link_gbps`) | >= 100 Gb/s | 100.00 | run L, testbench workload |
-| Intake to first descriptor | <= 9 cycles | 5 cycles | run L, own latency check |
-| Top cells (synthesis) | <= 54,000 (1.5 x 36,000) | 35,980 | run L |
-| Partition cells (synthesis) | <= 63,000 (1.5 x 42,000) | 22,046 | run L |
-| Top outline | <= 242,705 um2 | 242,704.5 um2 (550.800 x 440.640 um) | run L |
-| Partition outline | <= 8,427.5 um2 | 8,427.24 um2 (91.8 x 91.8 um) | run L |
-| SLVT share of cells | <= 28% | 1.0% of the slice | run L, own SLVT check |
-| core_clk flops behind a regional gate | >= 90% | 98.8% | run L, own gating check |
-| Trunk: gate arrival after the pin | 200-260 ps (SS) | 234.3-253.9 ps | run L, trunk report |
-| Trunk: spread of the nine gates | <= 25 ps | 19.6 ps SS, 8.2 ps FF | run L, trunk report |
-| core_clk insertion delay, any sink | <= 600 ps | 472.6 ps SS, 299.5 ps FF | run L, trunk report |
-| core_clk skew across the slice | <= 100 ps | 61.7 ps SS, 48.9 ps FF | run L, trunk report |
-| pg_clk insertion per partition copy | <= 350 ps | 146.2-173.8 ps SS, 86.1-98.3 ps FF | run L, trunk report, flat |
-| pg_clk skew per partition copy | <= 80 ps | 5.1 ps SS, 4.4 ps FF | run L, trunk report, flat |
-| Partition setup / hold, both modes, SS TT FF | >= 0 ps | +128.0 / +17.2 ps | run L |
-| Top setup / hold, both modes, SS TT FF | >= 0 ps | +56.9 / +10.0 ps | run L |
-| Top slew and capacitance | within Liberty's limits | no pin over; worst slew 0.299 ns at SS (limit 0.32 ns) after the ECO stage swapped two hold buffers (0.370 ns in run K) | run L |
-| Flat timing, core_clk setup / hold | >= 0 ps | +62.4 / +37.5 ps SS, +231.5 / +12.4 ps FF | run L, own flat timing |
-| Views against their netlists | within 10 ps | 1.4 ps at worst, both levels, SS TT FF | run L, own view check |
-| Static IR drop, partition | <= 0.5% | 0.169% (VSS), 0.144% (VDD) | run L |
-| Static IR drop, top | <= 2.5% | 1.905% (VSS), 1.897% (VDD) | run L |
-| Mutants, all benches, partition / top | >= 26 of 30, 14 of 20 control | 28 / 26 of 30, 20 / 20 control | run L |
-| Mutants, own testbench alone (release bar) | >= 26 of 30, 14 of 20 control | 22 / 23 of 30 (missed), 19 / 20 control | run L |
-| Lines and branches covered | >= 90% | 100% / 100% at both levels | run L |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (27 checks passed) | run L |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (29 checks passed) | run L |
-| Release run, partition | SIGNOFF PASS | SIGNOFF FAIL, mutants alone: the own testbench catches 22 of 30, under 26 (below) | run L, `--release` at 0762617 |
-| Release run, top | SIGNOFF PASS | SIGNOFF FAIL, mutants alone: the own testbench catches 23 of 30, under 26 (below) | run L, `--release` at 0762617 |
+| Intake throughput (`FIGURE intake_gbps`) | >= 256 Gb/s | 256.00 | run M, testbench workload |
+| Lowest link throughput (`FIGURE link_gbps`) | >= 100 Gb/s | 100.00 | run M, testbench workload |
+| Intake to first descriptor | <= 9 cycles | 5 cycles | run M, own latency check |
+| Top cells (synthesized netlist) | <= 54,000 (1.5 x 36,000) | 35,884 | run M |
+| Partition cells (synthesized netlist) | <= 63,000 (1.5 x 42,000) | 21,694 | run M |
+| Slice cells after routing, taps and fill left out | <= 140,000 (release 1.1) | 148,789 (missed; 169,017 in release 1.0) | run M, own cell count |
+| Hold buffers over the slice | <= 4,446 (release 1.1) | 4,730 (missed; 17,786 in release 1.0) | run M, own cell count |
+| Top outline | <= 242,705 um2 | 242,704.5 um2 (550.800 x 440.640 um) | run M |
+| Partition outline | <= 8,427.5 um2 | 8,427.24 um2 (91.8 x 91.8 um) | run M |
+| SLVT share of cells | <= 28% | 1.4% of the slice at placement | run M, own SLVT check |
+| core_clk flops behind a regional gate | >= 90% | 98.8% | run M, own gating check |
+| Trunk: gate arrival after the pin | 200-260 ps (SS) | 234.4-254.0 ps | run M, trunk report |
+| Trunk: spread of the nine gates | <= 25 ps | 19.6 ps SS, 8.6 ps FF | run M, trunk report |
+| core_clk insertion delay, any sink | <= 600 ps | 471.1 ps SS, 296.6 ps FF | run M, trunk report |
+| core_clk skew across the slice | <= 100 ps | 71.0 ps SS, 56.8 ps FF | run M, trunk report |
+| pg_clk insertion per partition copy | <= 350 ps | 157.7-175.4 ps SS, 95.5-103.2 ps FF | run M, trunk report, flat |
+| pg_clk skew per partition copy | <= 80 ps | 6.7 ps SS, 6.6 ps FF | run M, trunk report, flat |
+| Partition setup / hold, both modes, SS TT FF | >= 0 ps | +81.4 / +9.2 ps | run M |
+| Top setup / hold, both modes, SS TT FF | >= 0 ps | +91.6 / +6.7 ps | run M |
+| Top slew and capacitance | within Liberty's limits | no pin over; worst slew 0.251 ns at SS (limit 0.32 ns), worst load 10.5 fF (limit 23.04 fF) | run M |
+| Flat timing, core_clk setup / hold | >= 0 ps | +100.5 / +22.8 ps SS, +241.3 / +7.4 ps FF | run M, own flat timing |
+| Views against their netlists | within 10 ps | 1.2 ps partition, 5.5 ps top, SS TT FF | run M, own view check |
+| Power at the workload, partition | below release 1.0 (10.08 mW) | 9.91 mW | run M |
+| Power at the workload, top | below release 1.0 (161.2 mW) | 160.7 mW | run M |
+| Static IR drop, partition | <= 0.5% | 0.166% (VSS), 0.160% (VDD) | run M |
+| Static IR drop, top | <= 2.5% | 1.906% (VSS), 1.768% (VDD) | run M |
+| Mutants, all benches, partition / top | >= 26 of 30, 14 of 20 control | 28 / 26 of 30, 20 / 20 control | run M |
+| Mutants, own testbench alone (release bar) | >= 26 of 30, 14 of 20 control | 22 / 23 of 30 (missed), 19 / 20 control | run M |
+| Lines and branches covered | >= 90% | 100% / 100% at both levels | run M |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (26 checks passed, lock not applicable in the clone) | run M |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, lock not applicable in the clone) | run M |
+| Release run, partition | SIGNOFF PASS | SIGNOFF FAIL, mutants alone: the own testbench catches 22 of 30, under 26 (26 other checks passed) | run M, `--release` |
+| Release run, top | SIGNOFF PASS | started on run M's build after its whole run, not finished in this session (below) | run M, `--release` |
+
+## Release notes
+
+### Release 1.1
+
+Release 1.1 removes cells that the logic does not need from the layouts of
+both levels, inside the frozen outlines, with the RTL and the testbench
+unchanged. Its figures come from run M at commit e436844, and the commits
+after it change only documents and records. The changes are the following.
+
+- The floorplan stage stores a register inverted where that removes the
+  inverter behind its flop, and the sign-off command takes the netlist after
+  that step as the synthesized one. Registers for which the command's RTL
+  check finds no partner once inverted keep their polarity (tools/README.rst,
+  section 4.1).
+- The scan chains walk the flops of one clock tree at a time, and hold is
+  repaired to an 8 ps margin at the clock-tree and route stages, set from the
+  measured difference between the flow's estimates and the sign-off
+  extraction (`make hold-margin`), instead of 25 ps.
+- Placement weights nets by timing but no longer buffers them with ideal
+  clocks; the repair after the clock tree times the real paths. The
+  placement stage lists the nets over the kit's limits before its repair.
+- The top's ECO stage mends a pin over its slew limit at its net's driver.
+- The partition's abstract obstructs V0 to V4, and the abstract check passes
+  every item at both levels.
+- Every rule that reads a committed file, synthesis included, takes it by
+  content, so a fresh checkout beside a build reruns no stage.
+- `make checks` counts each level's cells by class at every stage.
+
+Against release 1.0 (run L), run M holds 148,789 cells over the slice
+after routing instead of 169,017: 4,730 hold buffers instead of 17,786 and
+16,277 repair cells instead of 22,954. The standard-cell area is 4,939.9 um2
+per partition (5,120.6) and 7,084.3 um2 at the top (7,419.8). Power at the
+workload is 9.91 mW per partition (10.08) and 160.7 mW at the top (161.2).
+Setup slack is +81.4 ps at the partition (+128.0) and +91.6 ps at the top
+(+56.9), and hold slack +9.2 ps (+17.2) and +6.7 ps (+10.0). The nine gates
+lie between 234.4 and 254.0 ps, within 19.6 ps of each other (19.6 ps in
+run L). Both levels pass the whole sign-off. The cell, hold-buffer and
+inverter aims of the release are missed (below).
+
+Open items of release 1.1 are listed under "What is open" below.
+
+### Release 1.0
+
+Release 1.0 is commit cf56346, and it can be rebuilt from that checkout with
+`make signoff`. Its figures come from run L, one `make signoff` from a clean
+clone of that commit, in which both levels passed the whole sign-off
+(runs/clean_run_l.rst): setup +128.0 / +56.9 ps and hold +17.2 / +10.0 ps at
+the partition and the top, power at the workload 10.08 mW per partition and
+161.2 mW at the top, static drop 0.169% and 1.905%, 169,017 cells over the
+slice after routing, of which 17,786 hold buffers and 22,954 repair cells.
+Its release runs, on the same build at commit 0762617, failed the mutant
+item alone at both levels (22 and 23 of 30 caught by the design's own
+testbench, under 26).
 
 ## What is closed and what is open
 
@@ -80,55 +123,53 @@ scan, placement, clock trees, routing and GDS, the timing views and LEF
 abstracts of both levels with the hand-off folders, the project's own checks
 (latency, SLVT and gating shares, scan shift, four-state reset, trunk report
 with pg_clk per partition copy, flat timing, floorplan, views against
-netlists, abstracts against GDS), each seen to fail on a bad input, and the
-whole sign-off of both levels from one clean checkout (run L: SIGNOFF PASS at
-the partition and at the top).
+netlists, abstracts against GDS, cell counts by class), each seen to fail on
+a bad input, and the whole sign-off of both levels from one clean checkout
+(run M: SIGNOFF PASS at the partition and at the top).
 
 What is open:
 
+- **Cell count.** The slice holds 148,789 cells after routing, against the
+  140,000 that release 1.1 aims at (169,017 in release 1.0), after three
+  trial layouts and run M. What limits it is the design's own cells (38,580
+  flops and 83,843 other synthesized cells) and the buffers that the kit's
+  limits need on the top's 256-bit buses around the notch (7,150 after
+  placement). Hold buffers stand at 4,730 against an aim of 4,446. More than
+  half of them (2,557) lie on paths from input ports, whose budgets start at
+  the port registers' mean clock arrival (runs/release_1_1.rst, sections 4
+  and 5).
+- **Inverters after flops.** 1,525 of the 11,403 go (13%), against an aim of
+  90%. The sign-off command's RTL check finds no partner for most registers
+  once they are stored inverted, and most remaining inverters also feed the
+  register's own enable multiplexer (tools/README.rst, section 4.1).
+- **Trunk balance.** The nine gates lie within 19.6 ps of each other at SS,
+  inside 25 ps but not near run J's 9 ps. The route stage pads a gate only by
+  whole delay buffers of about 18 ps.
 - **Release bars of the mutant check.** The design's own testbench alone
   catches 22 of 30 mutants at the partition and 23 of 30 at the top, under
-  26. Every survivor was read and rebuilt (runs/mutant_survivors.rst): nine
-  only hold a regional clock gate open (eight of the 30-mutant draws, one of
-  the control draw), five change no port that the runs showed (partition 8;
-  top 4, 18, 24 and 31), and two only move a copy's start by a cycle or two
-  where the specification sets no latency (partition 0 and 7). The gate
-  monitor (an extra testbench, which a release does not count) catches the
-  gate-open ones. The command's proof does not replace them: at the partition
-  it finds an output change once every input is free, and at the top it ends
-  at its time limit. Each survivor stands as a project row (`own_bench:*`) in
-  signoff/pending with its figure. Earlier `tool:` rows, which said that the
-  proof left the gate-open ones undecided, were withdrawn at commit 0762617,
-  because the partition's proof logs show a verdict and the top's only the
-  time limit that the command documents. The release runs therefore fail the
-  mutant item, with no open row that the command matches.
-- **Release runs.** Both levels' release runs on run L's build fail the
-  mutant item alone (above) and pass every other check at the release bars
-  (27 and 29 checks passed), so release 1.0 is not signed off by the
-  command's release run. Their verdict lines and items are in
-  runs/clean_run_l.rst.
-- **DRC is sampled.** The deck runs on 36 of the partition's 100 windows and
-  504 of the top's 2,520 per run. Four draws of the earlier run J layout
-  passed; their overlap was not counted.
-- **The partition's abstract** has no obstruction on V0 to V4, which the
-  abstract check reports as its one miss. No router can use those layers
-  without the M1 to M5 metal that is obstructed.
-- **Cell count.** The slice holds 145,768 cells at placement (169,017 after
-  the clock trees and repair) against about 100,000 in the requirements. The
-  main cause is that synthesis keeps every register's polarity, while the
-  kit's flops have only an inverted output: 6,067 of the top's inverters and
-  1,334 of each partition's take a flop's output directly, 11,403 over the
-  slice. The top also has 1,700 more flops than planned (Bulwark-FE
-  Specification, section 9.3). The synthesis settings are unchanged for
-  this release.
+  26, as in release 1.0. Every survivor was read and rebuilt
+  (runs/mutant_survivors.rst), and each stands as a project row
+  (`own_bench:*`) in signoff/pending. The gate monitor, an extra testbench
+  that a release does not count, catches the gate-open ones. At the top the
+  command's proofs of those survivors end at a 20 s CPU limit that the
+  configuration's `patience` does not raise, which the `tool:` row
+  `bulwark_fe:mutants:all` records.
+- **Release runs.** The partition's release run on run M's build fails the
+  mutant item alone (22 of 30 caught by the design's own testbench) and
+  passes the 26 other checks. The top's release run was started on the
+  same build after its whole run and had not finished when this release
+  was recorded. In run L it failed the mutant item alone, and the top's own
+  testbench catches the same 23 of 30 in run M's whole run.
+- **DRC is sampled.** The deck runs on a sample of the partition's and the
+  top's windows per run, as in release 1.0.
 - **The static drop** is checked by the sign-off command alone. The project
   has no drop analysis of its own, because it writes no copy of a sign-off
   check.
 - **SRAM figures** rest on the kit's typical-only SRAM views, so every slack
   into or out of an SRAM at SS and FF is an estimate.
-- **Flat hold inside the slice** at FF is +12.4 ps, against the top's +10.0
-  ps by the views, so the views do not hide a hold miss inside the
-  partitions on this layout.
+- **Lock in the clean clone.** The sign-off runs of run M found no lock
+  folder beside their clone and did not apply the lock check, which passes
+  at both levels in the project's own checkout.
 
 ## RTL freeze
 
@@ -146,12 +187,13 @@ y > 220.5 um), and the partition is 91.8 x 91.8 um at `FIFO_DEPTH` 11.
 | `make ci` | the test command: lock, design, testbench and mutants at both levels, the partition through global placement, equivalence of its placed netlist, early sign-off of both levels, and the floorplan check with its bad inputs |
 | `make` | both levels to GDS with their views: netlist, DEF, SPEF, LEF, Liberty per corner and SDC, the trunk report, flat timing and pictures |
 | `make handoff` | the hand-off folder of each level in build/handoff, with a manifest |
-| `make checks` | the project's own checks on the current layouts, the view check among them |
+| `make checks` | the project's own checks on the current layouts, the view check and the cell count by class among them |
 | `make check-abstract` | each LEF read back and compared with its GDS |
 | `make signoff` | every level through the flow, the own checks and the whole sign-off (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make release` | the release runs of both levels on the same build |
 | `make bench`, `make early` | the testbench, and constraints before routing, through the sign-off command into build/bench and build/early |
 | `make trunk-doc` | doc/trunk_report.rst from the trunk reports (`TRUNK_RUN` names the run) |
+| `make hold-margin` | after `make signoff`, each level's hold estimates against the sign-off extraction at FF |
 
 Build products go to `build/`, which should be a link to a folder outside the
 checkout. Stages are redone when the content of their inputs changes.
