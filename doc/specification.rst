@@ -955,7 +955,7 @@ Top, whole run              SIGNOFF PASS, 28 checks passed
 Partition, release run      SIGNOFF FAIL on the mutant check alone, whose
                             release bar the design's own testbench misses
                             (22 of 30 against 26)
-Top, release run            not finished when release 1.1 was recorded
+Top, release run            not run to its end (stopped, see the record)
 ==========================  ===========================================
 
 The run is described in the record Release 1.1 Area and Power Recovery,

@@ -64,7 +64,9 @@ mutant item alone and took 72 minutes.
    SIGNOFF FAIL port_group (not signed off): 26 passed; failed: mutants
 
 The top's release run was started again on the same build after the whole
-run, and had not finished when this record was written.
+run and stopped after 6 minutes, because its two hours did not fit the time
+left before this record was written. It has not been run to its end on run
+M's build.
 
 2 Cells by class
 ================
@@ -380,6 +382,7 @@ checks were not made.
   not applicable there. ``signoff run --only lock`` in the project's own
   checkout passed at both levels, with the testbench in the lock.
 - **DRC** is sampled by the sign-off command, as in release 1.0.
+- **The top's release run** was not run to its end (section 1).
 - **Power of the removed cells in release 1.0** was read from the sign-off's
   per-instance power at the partition only (section 9); the top's was not
   run again on release 1.0's layout.

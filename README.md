@@ -57,7 +57,7 @@ folder (runs/release_1_1.rst), and the release runs on the same build.
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (26 checks passed, lock not applicable in the clone) | run M |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, lock not applicable in the clone) | run M |
 | Release run, partition | SIGNOFF PASS | SIGNOFF FAIL, mutants alone: the own testbench catches 22 of 30, under 26 (26 other checks passed) | run M, `--release` |
-| Release run, top | SIGNOFF PASS | started on run M's build after its whole run, not finished in this session (below) | run M, `--release` |
+| Release run, top | SIGNOFF PASS | not run to its end: started twice on run M's build and stopped (below) | run M, `--release` |
 
 ## Release notes
 
@@ -156,10 +156,13 @@ What is open:
   `bulwark_fe:mutants:all` records.
 - **Release runs.** The partition's release run on run M's build fails the
   mutant item alone (22 of 30 caught by the design's own testbench) and
-  passes the 26 other checks. The top's release run was started on the
-  same build after its whole run and had not finished when this release
-  was recorded. In run L it failed the mutant item alone, and the top's own
-  testbench catches the same 23 of 30 in run M's whole run.
+  passes the 26 other checks. The top's release run was not run to its end.
+  A start beside the top's whole run was stopped after 16 minutes, when the
+  machine ran short of memory, and a start after the whole run was stopped
+  after 6 minutes, because its two hours did not fit the time left before
+  this release was recorded. In run L it failed the mutant item alone, and
+  the top's own testbench catches the same 23 of 30 in run M's whole run,
+  so its mutant item would fail again.
 - **DRC is sampled.** The deck runs on a sample of the partition's and the
   top's windows per run, as in release 1.0.
 - **The static drop** is checked by the sign-off command alone. The project
