@@ -24,9 +24,11 @@ netlist alone during placement. Trial M2 kept the inverter on links from
 flop to flop at the top and removed the top's buffers on ports that meet
 only partition pins. Trial M3 kept the polarity of the top's registers for
 which the RTL check finds no partner; its top failed the sign-off's
-electrical check on the missing port buffers, which run M restores. Run M is one ``make signoff`` from a
-fresh clone of commit e436844 into an empty build folder, with
-``--record`` at both levels, followed by ``make release`` on its build.
+electrical check on the missing port buffers, which run M restores.
+
+Run M is one ``make signoff`` from a fresh clone of commit e436844 into an
+empty build folder, with ``--record`` at both levels, followed by the two
+release runs of ``make release`` on its build, each started by hand.
 
 Run M was started twice before. The first start, at commit 1359f97, was
 stopped during the partition's whole run, once trial M3, whose layout it
