@@ -954,9 +954,14 @@ Partition, whole run        SIGNOFF PASS, 26 checks passed
 Top, whole run              SIGNOFF PASS, 28 checks passed
 Partition, release run      SIGNOFF FAIL on the mutant check alone, whose
                             release bar the design's own testbench misses
-                            (22 of 30 against 26)
-Top, release run            not run to its end (stopped, see the record)
+                            (22 of 30 against 26); 27 checks passed
+Top, release run            SIGNOFF FAIL on the mutant check alone
+                            (23 of 30 against 26); 29 checks passed
 ==========================  ===========================================
+
+The release runs ran on run MR, a rebuild of run M in the project's own
+checkout whose cell counts and recorded figures equal run M's, since run
+M's build was not kept.
 
 The run is described in the record Release 1.1 Area and Power Recovery,
 release 1.0's run L in Clean Sign-off Run L of Both Levels, and the mutant

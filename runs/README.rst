@@ -52,6 +52,8 @@ bulwark_fe  M1   partial     +69.0     0         +7.4    0         0    \-      
 bulwark_fe  M3   partial     +90.1     0         +5.4    0         0    \-                release 1.1 record
 port_group  M    sign-off    +81.4     0         +9.2    0         0    4,940             release 1.1 record
 bulwark_fe  M    sign-off    +91.6     0         +6.7    0         0    7,084             release 1.1 record
+port_group  MR   release     +81.4     0         +9.2    0         0    4,940             release 1.1 record
+bulwark_fe  MR   release     +91.6     0         +6.7    0         0    7,084             release 1.1 record
 ==========  ===  ==========  ========  ========  ======  ========  ===  ================  ======================
 
 Runs P1 and A to D of the partition used FIFO_DEPTH 12. The depth was then set
@@ -76,4 +78,7 @@ runs (slack and electrical, with rtl and equiv where the polarity step
 changed); the top of M3 failed the electrical check on its port buffers.
 Run M is both levels built and signed off by one make signoff from a clean
 clone of commit e436844; the record Release 1.1 Area and Power Recovery
-gives the trials and the run.
+gives the trials and the run. Run MR is run M rebuilt by make in the
+project's checkout at commit 83ceb28 (flow and sources equal to e436844),
+with the same cell counts and recorded figures, on which the release runs
+of both levels ran; both failed the mutant item alone.

@@ -67,8 +67,49 @@ mutant item alone and took 72 minutes.
 
 The top's release run was started again on the same build after the whole
 run and stopped after 6 minutes, because its two hours did not fit the time
-left before this record was written. It has not been run to its end on run
-M's build.
+left before run M was recorded, and run M's build was not kept.
+
+Run MR: run M rebuilt
+---------------------------
+
+Both release runs were then made on a rebuild of run M: ``make all`` and
+``make checks`` in the project's checkout at commit 83ceb28, whose files
+other than documents and records equal those of e436844, into a build
+folder that held an older, partial build. The flow redid every stage from
+the floorplan on (10 minutes 38 seconds). The rebuild gave run M's layouts:
+the cell count by class is equal at every stage of both levels (148,789
+over the slice after routing, 4,730 hold buffers), and the 18 recorded
+figures of each level in the runs below equal those of run M in
+runs/signoff.csv (setup +81.4 / +91.6 ps, hold +9.2 / +6.7 ps, power 9.91 /
+160.74 mW, cell area 4,939.9 / 7,084.3 um2).
+
+On that build the partition's whole sign-off ran first (its report is the
+partition's entry in the top's configuration), then the top's release run
+at ``-j 12`` and, beside it, the partition's release run at ``-j 3``. In the
+checkout the lock check applies and passes. The verdict lines are the
+following.
+
+.. code-block:: text
+
+   SIGNOFF PASS port_group: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL port_group (not signed off): 27 passed; failed: mutants; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL bulwark_fe (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+The first line is the partition's whole run (24 minutes), the second its
+release run (65 minutes) and the third the top's release run (2 hours 58
+minutes). Both release runs fail the mutant item alone, as in release 1.0:
+
+.. code-block:: text
+
+   port_group  FAIL  mutants  fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+   bulwark_fe  FAIL  mutants  fail all: 76.667 % (at least 85), 23 of 30 caught (2 others proved equivalent)
+
+The survivors are those of signoff/pending (partition 0, 7, 8, 12, 13, 21,
+27 and 29, and 90 of the control draw, whose bar of 14 of 20 is met; top 1,
+4, 12, 16, 18, 24 and 31, with every control mutant caught), and the top's proofs of the
+gate-open survivors 1, 12 and 16 again ran under ``prlimit --cpu=20``
+(section 8). Every other check of the release bars passed at both levels,
+DRC on its sample of windows.
 
 2 Cells by class
 ================
@@ -301,6 +342,12 @@ limit, so it is not set. The item stays open in signoff/pending as a
 ``tool:`` row, and the gate monitor stands in for the three gate-open
 survivors.
 
+The row was tried again with sign-off command 1.6d on run M's rebuilt
+build (section 1): a copy of the top's configuration with ``patience = 10``
+added ran the mutant check alone, and each of its 15 proof commands again
+carried ``prlimit --cpu=20``. That run was stopped once its proof commands
+were written, so it gave no verdicts; the row stays as it was.
+
 9 Figures before and after
 ==========================
 
@@ -324,11 +371,15 @@ Gate spread, SS / FF                  \-              \-              19.6 / 8.2
 Slice skew, SS                        \-              \-              61.7 ps         71.0 ps
 Flat core_clk hold, FF                \-              \-              +12.4 ps        +7.4 ps
 Whole sign-off run time               21 min          26 min          2 h 9 min       2 h 50 min
+Release run, verdict                  FAIL, mutants   FAIL, mutants   FAIL, mutants   FAIL, mutants
+Release run, time                     \-              65 min          \-              2 h 58 min
 ====================================  ==============  ==============  ==============  ==============
 
 The synthesized netlist is the one that the sign-off command reads, after
 the polarity step in release 1.1. The run times of run M were taken with
-other runs beside them. Power at the partition fell by 0.17 mW. The
+other runs beside them, and the release runs of release 1.1 are those on
+run M's rebuild (section 1); the times of release 1.0's release runs were
+not recorded. Power at the partition fell by 0.17 mW. The
 sign-off's per-instance power at the workload, run again on release 1.0's
 partition layout, gives the share of each class in the following table.
 
@@ -384,7 +435,9 @@ checks were not made.
   not applicable there. ``signoff run --only lock`` in the project's own
   checkout passed at both levels, with the testbench in the lock.
 - **DRC** is sampled by the sign-off command, as in release 1.0.
-- **The top's release run** was not run to its end (section 1).
+- **Release runs.** They were made on a rebuild of run M (run MR, section 1),
+  whose layouts and recorded figures equal run M's, since run M's own
+  build was not kept. Both fail the mutant item alone.
 - **Power of the removed cells in release 1.0** was read from the sign-off's
   per-instance power at the partition only (section 9); the top's was not
   run again on release 1.0's layout.

@@ -21,7 +21,9 @@ pictures are drawn by `make pictures` from the final GDS of run M.
 
 The table gives each target of the specification against run M, one
 `make signoff` from a clean clone of commit e436844 into an empty build
-folder (runs/release_1_1.rst), and the release runs on the same build.
+folder (runs/release_1_1.rst), and the release runs on a rebuild of run M at
+commit 83ceb28 (flow and sources equal to e436844), whose layouts and
+recorded figures equal run M's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -56,8 +58,8 @@ folder (runs/release_1_1.rst), and the release runs on the same build.
 | Lines and branches covered | >= 90% | 100% / 100% at both levels | run M |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (26 checks passed, lock not applicable in the clone) | run M |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, lock not applicable in the clone) | run M |
-| Release run, partition | SIGNOFF PASS | SIGNOFF FAIL, mutants alone: the own testbench catches 22 of 30, under 26 (26 other checks passed) | run M, `--release` |
-| Release run, top | SIGNOFF PASS | not run to its end: started twice on run M's build and stopped (below) | run M, `--release` |
+| Release run, partition | SIGNOFF PASS | SIGNOFF FAIL, mutants alone: the own testbench catches 22 of 30, under 26 (27 other checks passed, lock included) | run M rebuilt, `--release` |
+| Release run, top | SIGNOFF PASS | SIGNOFF FAIL, mutants alone: the own testbench catches 23 of 30, under 26 (29 other checks passed, lock included) | run M rebuilt, `--release` |
 
 ## Release notes
 
@@ -95,8 +97,9 @@ workload is 9.91 mW per partition (10.08) and 160.7 mW at the top (161.2).
 Setup slack is +81.4 ps at the partition (+128.0) and +91.6 ps at the top
 (+56.9), and hold slack +9.2 ps (+17.2) and +6.7 ps (+10.0). The nine gates
 lie between 234.4 and 254.0 ps, within 19.6 ps of each other (19.6 ps in
-run L). Both levels pass the whole sign-off. The cell, hold-buffer and
-inverter aims of the release are missed (below).
+run L). Both levels pass the whole sign-off. Their release runs, on a
+rebuild of run M, fail the mutant item alone, as in release 1.0. The cell,
+hold-buffer and inverter aims of the release are missed (below).
 
 Open items of release 1.1 are listed under "What is open" below.
 
@@ -153,16 +156,15 @@ What is open:
   that a release does not count, catches the gate-open ones. At the top the
   command's proofs of those survivors end at a 20 s CPU limit that the
   configuration's `patience` does not raise, which the `tool:` row
-  `bulwark_fe:mutants:all` records.
-- **Release runs.** The partition's release run on run M's build fails the
-  mutant item alone (22 of 30 caught by the design's own testbench) and
-  passes the 26 other checks. The top's release run was not run to its end.
-  A start beside the top's whole run was stopped after 16 minutes, when the
-  machine ran short of memory, and a start after the whole run was stopped
-  after 6 minutes, because its two hours did not fit the time left before
-  this release was recorded. In run L it failed the mutant item alone, and
-  the top's own testbench catches the same 23 of 30 in run M's whole run,
-  so its mutant item would fail again.
+  `bulwark_fe:mutants:all` records. The row was tried again with sign-off
+  command 1.6d, and the limit was still 20 s at a patience of 10.
+- **Release runs.** Both release runs fail the mutant item alone: the
+  design's own testbench catches 22 of 30 at the partition and 23 of 30 at
+  the top, under 26. Every other check passed, 27 at the partition and 29
+  at the top, the lock among them. Run M's own build was not kept, so the
+  release runs were made on a rebuild of run M in the project's checkout,
+  at commit 83ceb28, whose cell counts by class and 18 recorded figures per
+  level equal run M's (runs/release_1_1.rst, section 1).
 - **DRC is sampled.** The deck runs on a sample of the partition's and the
   top's windows per run, as in release 1.0.
 - **The static drop** is checked by the sign-off command alone. The project
@@ -171,8 +173,9 @@ What is open:
 - **SRAM figures** rest on the kit's typical-only SRAM views, so every slack
   into or out of an SRAM at SS and FF is an estimate.
 - **Lock in the clean clone.** The sign-off runs of run M found no lock
-  folder beside their clone and did not apply the lock check, which passes
-  at both levels in the project's own checkout.
+  folder beside their clone and did not apply the lock check. In the
+  project's own checkout it passed at both levels, in the partition's whole
+  run and in both release runs on run M's rebuild.
 
 ## RTL freeze
 
