@@ -23,11 +23,13 @@ foreach lib [concat [dict get $option libs] [dict get $option macro_libs] [dict 
 # Cell choice
 # ----------------------------------------------------------------------------
 # Flops are limited to DFFHQNx1 to x3 because the floorplan step swaps each one
-# for the SDFH cell of the same size. Clock gates and asynchronous reset flops
-# come only from the wrappers that instantiate them.
+# for the SDFH cell of the same size. Asynchronous reset flops come only from
+# the wrappers that instantiate them, and the inferred clock gates only from
+# ICGx1 in RVT, the cell of the regional gates.
 set_dont_use {
   *x1p*_ASAP7*  *xp*_ASAP7*
-  SDF*  ICG*  DFFHQx4*  DFFLQ*  DHL*  DLL*  DFFASRHQN*
+  SDF*  DFFHQx4*  DFFLQ*  DHL*  DLL*  DFFASRHQN*
+  ICGx1_ASAP7_75t_L  ICGx1_ASAP7_75t_SL  ICGx2*  ICGx3*  ICGx4*  ICGx5*  ICGx6*  ICGx8*
 }
 
 # Paths between registers get 5% on top of the constraints' derate, as room
@@ -81,9 +83,20 @@ if {[llength $icg_cells]} {
 }
 
 # ----------------------------------------------------------------------------
+# Register clock gates
+# ----------------------------------------------------------------------------
+# Every group of at least four flops on one load enable and one clock gets a
+# gate of its own, however wide, and the clock-tree stage builds the tree
+# behind it. Four is the fewest flops whose multiplexers outweigh the gate and
+# the buffer that a small gated net needs.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -max_bits 1024
+
+# ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+# The hints tell the equivalence checker which gate stands for which enable
 synthesize -stages $out/stages
+write_hints $out/hints
 
 # ----------------------------------------------------------------------------
 # Results
@@ -102,6 +115,7 @@ report_self_check       > $out/self_check.txt
 set total       0
 set flops       0
 set clock_gates 0
+set inferred_gates 0
 set macros      0
 array set by_vt {L 0 R 0 SL 0}
 foreach cell [get_cells *] {
@@ -116,6 +130,9 @@ foreach cell [get_cells *] {
     incr flops
   } elseif {[regexp {^ICG} $kind]} {
     incr clock_gates
+    if {![string match *u_icg [get_name $cell]]} {
+      incr inferred_gates
+    }
   }
 }
 
@@ -124,6 +141,7 @@ puts $counts [format "%-22s %s" design $top]
 puts $counts [format "%-22s %d" cells $total]
 puts $counts [format "%-22s %d" flops $flops]
 puts $counts [format "%-22s %d" clock_gates $clock_gates]
+puts $counts [format "%-22s %d" inferred_gates $inferred_gates]
 puts $counts [format "%-22s %d" macros_and_blocks $macros]
 foreach vt {LVT RVT SLVT} tag {L R SL} {
   set share [expr {$total ? 100.0 * $by_vt($tag) / $total : 0.0}]

@@ -82,8 +82,9 @@ build/bulwark_fe/synth/synth.v: $(call source_stamps,tools/synth.tcl constraints
 # ----------------------------------------------------------------------------
 # make equivalence-LEVEL NETLIST=... proves any netlist of that level, the
 # synthesized one by default, against the RTL. At the top the partition and
-# the SRAMs are compared at their pins. The top's synthesis stages name the
-# partition without declaring it, so they are not given to the checker as hints.
+# the SRAMs are compared at their pins. The top's synthesis hints name the
+# partition without declaring it, so they are not given to the checker, and
+# both jobs take the inferred clock gates as enables by their settings.
 EQUIVALENCE_BUDGET_S ?= 3600
 
 .PHONY: equivalence-port_group equivalence-bulwark_fe
@@ -93,7 +94,7 @@ equivalence-port_group:
 	@SYNTHESIS=$(SYNTHESIS) EQUIVALENCE=$(EQUIVALENCE) EQCHECK_THREADS=$(TOOL_THREADS) \
 		tools/eqcheck/run.sh port_group $(PORT_GROUP_FILES) \
 		$(NETLIST) build/port_group/eqcheck "core_clk pg_clk" "$(CELL_LIBS)" \
-		$(EQUIVALENCE_BUDGET_S) $(wildcard build/port_group/synth/stages)
+		$(EQUIVALENCE_BUDGET_S) $(wildcard build/port_group/synth/hints)
 
 equivalence-bulwark_fe: NETLIST ?= build/bulwark_fe/synth/synth.v
 equivalence-bulwark_fe:

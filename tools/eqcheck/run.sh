@@ -60,8 +60,8 @@ python3 "$(dirname "$0")/remove_port.py" "$netlist" "$work/in/net.v" "$top" scan
 
 hint_line=""
 if [ -n "$hints" ]; then
-    cp -r "$hints" "$work/in/stages"
-    hint_line="hints: ['in/stages']"
+    cp -r "$hints" "$work/in/hints"
+    hint_line="hints: ['in/hints']"
 fi
 
 # An x in the reference may take any value only where the RTL leaves it open
@@ -86,6 +86,7 @@ liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
+clock_gates: as_enables
 clock: [${clock_list%, }]
 control_rule: off
 constants: {scan_en: 0}
