@@ -153,7 +153,7 @@ CELL_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-$(PG)/4_cts.sum: $(PG)/3_place.odb $(PG_SDC) $(COMMON_TCL) $(FLOW_DIR)/port_group/cts.tcl FORCE
+$(PG)/4_cts.sum: $(PG)/3_place.odb $(PG_SDC) $(COMMON_TCL) $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/port_group/cts.tcl FORCE
 	$(stamp)
 $(PG)/4_cts.odb: private PNR_THREADS = 8
 $(PG)/4_cts.odb: $(PG)/4_cts.sum
@@ -225,7 +225,7 @@ TOP_REPAIR_ENV := $(TOP_ENV) CORNERS="SS FF" PARTITION_CLOCKS=$(PG)/reports/cloc
 TOP_FINAL      := $(TOP)/final
 TOP_MACRO_LEF  := $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 
-$(TOP)/4_cts.sum: $(TOP)/3_place.odb $(TOP_SDC) $(COMMON_TCL) $(FLOW_DIR)/bulwark_fe/cts.tcl \
+$(TOP)/4_cts.sum: $(TOP)/3_place.odb $(TOP_SDC) $(COMMON_TCL) $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/bulwark_fe/cts.tcl \
 		$(PG)/reports/clocks_SS.txt FORCE
 	$(stamp)
 $(TOP)/4_cts.odb: private PNR_THREADS = 8

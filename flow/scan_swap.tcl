@@ -41,9 +41,34 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Test pins of the inferred clock gates
+# ----------------------------------------------------------------------------
+# Synthesis ties the test pin of each gate that it infers low. It moves to
+# scan_en, as on the regional gates, so that shift holds every gate open. A
+# tie cell left without loads goes.
+set test_pins 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_icg [$inst getName]]} continue
+  set test_pin [$inst findITerm SE]
+  set tie_net  [$test_pin getNet]
+  if {$tie_net eq $scan_enable} continue
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr test_pins
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 puts "Scan flops swapped in  $swapped"
+puts "Gate test pins on scan_en $test_pins"
 puts "Flops left unscanned   [llength $unscanned]"
 set report [open $::env(OUT_DIR)/scan_unscanned.txt w]
 foreach entry $unscanned {

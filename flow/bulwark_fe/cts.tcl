@@ -41,7 +41,6 @@ if {$partition_gate eq "" || $partition_sinks eq ""} {
 
 set gate_target   245.0
 set gate_window   10.0
-set sink_window   15.0
 set trunk_step    80.0
 set trunk_buffer  BUFx12f_ASAP7_75t_L
 set delay_buffer  BUFx2_ASAP7_75t_L
@@ -52,6 +51,8 @@ puts [format "Gate target               %.1f ps, partition sinks %.1f ps" $gate_
 # ----------------------------------------------------------------------------
 # Helpers
 # ----------------------------------------------------------------------------
+source $::env(FLOW_DIR)/clock_balance.tcl
+
 proc pin_location {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -120,7 +121,7 @@ foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
     dict set targets $iterm partition
-  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+  } elseif {[string match *u_icg [$inst getName]]} {
     dict set targets $iterm gate
   } else {
     lappend ungated $iterm
@@ -227,7 +228,25 @@ dict for {iterm end} $trunk_end {
       error "gate [full_name $iterm] stays early after 20 delay buffers"
     }
   }
+
+  # The last delay buffer takes the cell that brings the gate nearest to the
+  # target, since a whole buffer is a step of about 18 ps.
+  if {$pad} {
+    set last [$block findInst clock_trunk_${index}_delay[expr {$pad - 1}]]
+    set best_cell  [[$last getMaster] getName]
+    set best_error [expr {abs([arrival [full_name $iterm]] + $offset - $gate_target)}]
+    foreach cell $::balance_trim_cells {
+      $last swapMaster [[ord::get_db] findMaster $cell]
+      set trial [expr {abs([arrival [full_name $iterm]] + $offset - $gate_target)}]
+      if {$trial < $best_error} {
+        set best_cell  $cell
+        set best_error $trial
+      }
+    }
+    $last swapMaster [[ord::get_db] findMaster $best_cell]
+  }
 }
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Regional trees
@@ -262,7 +281,24 @@ dict for {iterm kind} $targets {
     incr sram_count
   }
 }
+
+# In each region the sinks that are not inferred gates move behind a buffer of
+# their own, and every gate's output net is built, so that each branch can be
+# padded after the tree.
+set regions {}
+set index   0
+foreach net [concat $tree_nets $other_trees] {
+  set direct [balance_split_region $net clock_direct_$index]
+  if {$direct ne ""} {
+    dict set regions [$net getName] [list $net $direct]
+  }
+  incr index
+}
+puts "Gate feed buffers         [balance_feed_gates [concat $tree_nets $other_trees]]"
+set gate_nets [balance_gate_nets [concat $tree_nets $other_trees]]
+set direct_nets [lmap entry [dict values $regions] {lindex $entry 1}]
 detailed_placement
+puts "Inferred gates            [llength $gate_nets] in [dict size $regions] regions"
 
 # The regional trees are built of SLVT buffers, and the lookup gate is an SLVT
 # cell, because the lookup region's 6,600 sinks need six levels of tree and
@@ -270,7 +306,7 @@ detailed_placement
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 $lookup_gate swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 clock_tree_synthesis \
-  -clk_nets   [lmap net [concat $tree_nets $other_trees] {$net getName}] \
+  -clk_nets   [lmap net [concat $tree_nets $other_trees $direct_nets $gate_nets] {$net getName}] \
   -buf_list   $clock_buffers \
   -root_buf   BUFx12f_ASAP7_75t_SL \
   -max_slew   70 \
@@ -279,68 +315,44 @@ clock_tree_synthesis \
   -no_tree_balance
 
 # ----------------------------------------------------------------------------
-# Regional tree latency
+# Branch balance
 # ----------------------------------------------------------------------------
-# Each region's tree root gets delay buffers until its registers see the
-# clock where the partitions' sinks do, so skew across the slice stays small.
-proc register_pins {net} {
-  set pins {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|CKINV)} $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[regexp {^(SDF|DFF)} $master]} {
-        lappend pins [full_name $iterm]
-      }
-    }
-  }
-  return $pins
+# Small gated nets get a buffer, and within each region the branches behind
+# inferred gates and the direct one are padded to the latest.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "Small gated nets          [balance_small_nets $gate_nets 10] buffers"
+dict for {name entry} $regions {
+  balance_region {*}$entry ${name}_direct
 }
 
-# The lookup region has the deepest tree. Every other tree is padded to its
-# mean, so that the port registers, wherever they are, sit at the top's mean
-# arrival, from which the port budgets count.
-set sink_target [tree_latency [register_pins [[$lookup_gate findITerm GCLK] getNet]]]
+# ----------------------------------------------------------------------------
+# Regional tree latency
+# ----------------------------------------------------------------------------
+# The lookup region has the deepest tree. Every other tree is padded at its
+# root to the lookup region's mean, so that the port registers, wherever they
+# are, sit at the top's mean arrival, from which the port budgets count.
+proc register_pins {net} {
+  balance_sinks $net
+}
+
+estimate_parasitics -placement
+set sink_target [balance_mean [balance_sinks [[$lookup_gate findITerm GCLK] getNet]]]
 puts [format "Regional sink target      %.1f ps" $sink_target]
 
 foreach net $tree_nets {
-  set pins [register_pins $net]
-  if {![llength $pins]} continue
-  set pad 0
-  while {[tree_latency $pins] < $sink_target - $sink_window / 2} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    lassign [pin_location $driver] x y
-    set padded [odb::dbNet_create $block [$net getName]_delayed$pad]
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal]} {
-        $load disconnect
-        $load connect $padded
-      }
-    }
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] [$net getName]_delay$pad]
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $padded
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
-    $padded setSigType CLOCK
-    set net $padded
-    detailed_placement
-    incr pad
-    if {$pad > 20} {
-      error "tree [$net getName] stays early after 20 delay buffers"
+  set pins [balance_sinks $net]
+  if {![llength $pins] || $net eq [[$lookup_gate findITerm GCLK] getNet]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
     }
   }
+  lassign [balance_pad $net $loads $pins $sink_target [$net getName]_delay] pads mean
+  puts [format "Tree %-32s %2d delay cells, %.1f ps" [$net getName] $pads $mean]
 }
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Port budgets against the built tree
@@ -357,10 +369,10 @@ set_false_path -from [get_ports scan_en]
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # The hold margin covers the largest difference between the placement
-# estimate and the sign-off extraction at FF on endpoints within 30 ps of
-# the bar (7.1 ps, Release 1.1 Area and Power Recovery, section 4.3).
+# estimate and the sign-off extraction at FF, 8.7 ps at the top on release
+# 1.1 (Release 1.1 Area and Power Recovery, section 4.3).
 set setup_margin 20
-set hold_margin  8
+set hold_margin  9
 
 # Every port gets a buffer of its own, since most link ports would otherwise
 # meet a partition pin directly and leave the port's load to the partition.

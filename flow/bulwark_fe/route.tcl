@@ -36,11 +36,11 @@ global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
-# The hold margin covers the difference between the global-route estimate
-# and the sign-off extraction at FF (Release 1.1 Area and Power Recovery,
-# section 4.3).
+# The hold margin covers the largest difference between the global-route
+# estimate and the sign-off extraction at FF, 8.8 ps at the top on release
+# 1.1 (Release 1.1 Area and Power Recovery, section 4.3).
 set setup_margin 10
-set hold_margin  8
+set hold_margin  9
 
 # The constraints are read again on the routes, because the port budgets
 # take their reference register from the clock arrivals at reading time.
@@ -99,7 +99,7 @@ proc gate_arrival {iterm offset} {
 set gate_pins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match ICG* [$master getName]]} {
+  if {[string match *u_icg [$inst getName]]} {
     dict set gate_pins [$inst findITerm CLK] 0.0
   } elseif {[$master getName] eq "port_group"} {
     dict set gate_pins [$inst findITerm core_clk] $partition_gate

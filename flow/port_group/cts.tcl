@@ -30,7 +30,6 @@ detailed_placement
 # their own. The top's trunk then reaches the gate with no tree of the
 # partition in between.
 set gate          u_core_clock_gate.u_icg
-set delay_buffer  BUFx2_ASAP7_75t_L
 set block         [ord::get_db_block]
 set pin_net       [[$block findBTerm core_clk] getNet]
 
@@ -48,86 +47,78 @@ set gated_net      [[[$block findInst $gate] findITerm GCLK] getNet]
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Inferred gates
+# ----------------------------------------------------------------------------
+# In each region the sinks that are not inferred gates move behind a buffer of
+# their own, and every gate's output net is built, so that each branch can be
+# padded after the tree.
+source $::env(FLOW_DIR)/clock_balance.tcl
+set pg_clk_net [[$block findBTerm pg_clk] getNet]
+set regions    {}
+foreach region_net [list $gated_net $pg_clk_net] label {core_clk_region pg_clk_region} index {0 1} {
+  dict set regions $label [list $region_net [balance_split_region $region_net clock_direct_$index]]
+}
+puts "Gate feed buffers       [balance_feed_gates [list $gated_net $pg_clk_net]]"
+set gate_nets [balance_gate_nets [list $gated_net $pg_clk_net]]
+set tree_nets [list $gated_net $ungated_net $pg_clk_net {*}$gate_nets]
+dict for {label entry} $regions {
+  if {[lindex $entry 1] ne ""} {
+    lappend tree_nets [lindex $entry 1]
+  }
+}
+detailed_placement
+puts "Inferred gates          [llength $gate_nets]"
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-# LVT buffers keep the insertion delay short. The slew aim is set below the
+# SLVT buffers keep the insertion delay short, since the inferred gates add
+# a second tree below the first. The slew aim is set below the
 # typical-corner limit of 60 ps at clock pins, because the slow corner sees
 # the tree with about 1.4 times the typical edge.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_slew    70
 set clock_skew    30
 
 clock_tree_synthesis \
-  -clk_nets   [list [$gated_net getName] [$ungated_net getName] [[[$block findBTerm pg_clk] getNet] getName]] \
+  -clk_nets   [lmap net $tree_nets {$net getName}] \
   -buf_list   $clock_buffers \
-  -root_buf   BUFx12f_ASAP7_75t_L \
+  -root_buf   BUFx12f_ASAP7_75t_SL \
   -max_slew   $clock_slew \
   -max_skew   $clock_skew \
   -no_gate_clones
 
 # ----------------------------------------------------------------------------
-# Ungated branch delay
+# Branch balance
 # ----------------------------------------------------------------------------
-# The tree builder does not balance listed nets against each other, so the
-# ungated branch gets delay buffers at its root until its registers see
-# core_clk with the gated ones.
-
-# Mean arrival at the slow corner over a branch's registers, midway between
-# early and late
-proc branch_latency {net} {
-  set total 0.0
-  set count 0
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-        continue
-      }
-      set pin [get_pins "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"]
-      with_output_to_variable text [list report_arrival -scene $::corner -digits 3 $pin]
-      if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no rising clock edge reaches [get_full_name $pin]"
-      }
-      set total [expr {$total + ($early + $late) / 2.0}]
-      incr count
-    }
-  }
-  expr {$total / $count}
-}
-
+# The tree builder does not balance listed nets against each other. Small
+# gated nets get a buffer, each region's branches are padded to its latest
+# one, and the ungated branch is padded to the core_clk region.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set gated_latency [branch_latency $gated_net]
-set pad 0
-while {[branch_latency $ungated_net] < $gated_latency - 3.0} {
-  lassign [[$ungated_driver findITerm Y] getAvgXY] found x y
-  set padded [odb::dbNet_create $block core_clk_ungated_delayed$pad]
-  foreach load [$ungated_net getITerms] {
-    if {[$load isInputSignal]} {
-      $load disconnect
-      $load connect $padded
-    }
-  }
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] core_clk_ungated_delay$pad]
-  [$inst findITerm A] connect $ungated_net
-  [$inst findITerm Y] connect $padded
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set ungated_net    $padded
-  set ungated_driver $inst
-  detailed_placement
-  estimate_parasitics -placement
-  incr pad
-  if {$pad > 30} {
-    error "the ungated branch stays early after 30 delay buffers"
+puts "Small gated nets        [balance_small_nets $gate_nets 10] buffers"
+set region_target {}
+dict for {label entry} $regions {
+  dict set region_target $label [balance_region {*}$entry $label]
+}
+
+set ungated_loads {}
+foreach iterm [$ungated_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend ungated_loads $iterm
   }
 }
+set gated_latency [dict get $region_target core_clk_region]
+if {$gated_latency eq ""} {
+  estimate_parasitics -placement
+  set gated_latency [balance_mean [balance_sinks $gated_net]]
+}
+estimate_parasitics -placement
+lassign [balance_pad $ungated_net $ungated_loads [balance_sinks $ungated_net] $gated_latency \
+  core_clk_ungated_delay] pad ungated_latency
 puts [format "Ungated branch          %d delay buffers, %.1f ps against %.1f ps gated" \
-  $pad [branch_latency $ungated_net] $gated_latency]
+  $pad $ungated_latency $gated_latency]
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Port budgets against the built tree
