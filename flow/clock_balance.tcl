@@ -80,46 +80,54 @@ proc balance_mean {pins} {
 # ----------------------------------------------------------------------------
 # Region split
 # ----------------------------------------------------------------------------
-# The sinks of a regional net that are not inferred gates move behind a
-# buffer of their own beside the driver, so that the tree builder gives them
-# a branch that can be padded apart from the gates. Returns the new net, or
-# the empty string when the net drives no inferred gate.
-proc balance_split_region {net name} {
+# A regional net that drives inferred gates is split at its root into two
+# buffers beside the driver, one for the gates and one for the other sinks.
+# Each gets a tree of its own, so that the tree over the gates, which are
+# few and far apart, does not delay the other sinks' tree, and each branch
+# can be padded apart. Returns the two new nets, or an empty list when the
+# net drives no inferred gate.
+proc balance_split_region {net index} {
   set block  [ord::get_db_block]
   set direct {}
-  set gates  0
+  set gates  {}
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     } elseif {[$iterm isInputSignal]} {
       if {[balance_is_inferred_gate [$iterm getInst]]} {
-        incr gates
+        lappend gates $iterm
       } else {
         lappend direct $iterm
       }
     }
   }
-  if {!$gates || ![llength $direct]} {
-    return ""
+  if {![llength $gates] || ![llength $direct]} {
+    return {}
   }
   if {$driver ne ""} {
     lassign [$driver getAvgXY] found x y
   } else {
-    lassign [[lindex $direct 0] getAvgXY] found x y
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  set inst   [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-  set output [odb::dbNet_create $block ${name}_clock]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $output
-  foreach iterm $direct {
-    $iterm disconnect
-    $iterm connect $output
+  set outputs {}
+  foreach name [list clock_direct_$index clock_gates_$index] loads [list $direct $gates] {
+    set inst   [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name]
+    set output [odb::dbNet_create $block ${name}_clock]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    lappend outputs $output
   }
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-  return $output
+  return $outputs
 }
 
 # Each inferred gate takes its clock through a buffer of its own beside it,

@@ -285,18 +285,21 @@ dict for {iterm kind} $targets {
 # In each region the sinks that are not inferred gates move behind a buffer of
 # their own, and every gate's output net is built, so that each branch can be
 # padded after the tree.
-set regions {}
-set index   0
+set regions    {}
+set index      0
+set build_nets {}
 foreach net [concat $tree_nets $other_trees] {
-  set direct [balance_split_region $net clock_direct_$index]
-  if {$direct ne ""} {
-    dict set regions [$net getName] [list $net $direct]
+  set split [balance_split_region $net $index]
+  if {[llength $split]} {
+    dict set regions [$net getName] [list $net [lindex $split 0]]
+    lappend build_nets {*}$split
+  } else {
+    lappend build_nets $net
   }
   incr index
 }
 puts "Gate feed buffers         [balance_feed_gates [concat $tree_nets $other_trees]]"
 set gate_nets [balance_gate_nets [concat $tree_nets $other_trees]]
-set direct_nets [lmap entry [dict values $regions] {lindex $entry 1}]
 detailed_placement
 puts "Inferred gates            [llength $gate_nets] in [dict size $regions] regions"
 
@@ -306,7 +309,7 @@ puts "Inferred gates            [llength $gate_nets] in [dict size $regions] reg
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 $lookup_gate swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 clock_tree_synthesis \
-  -clk_nets   [lmap net [concat $tree_nets $other_trees $direct_nets $gate_nets] {$net getName}] \
+  -clk_nets   [lmap net [concat $build_nets $gate_nets] {$net getName}] \
   -buf_list   $clock_buffers \
   -root_buf   BUFx12f_ASAP7_75t_SL \
   -max_slew   70 \

@@ -55,17 +55,19 @@ detailed_placement
 source $::env(FLOW_DIR)/clock_balance.tcl
 set pg_clk_net [[$block findBTerm pg_clk] getNet]
 set regions    {}
+set tree_nets [list $ungated_net]
 foreach region_net [list $gated_net $pg_clk_net] label {core_clk_region pg_clk_region} index {0 1} {
-  dict set regions $label [list $region_net [balance_split_region $region_net clock_direct_$index]]
+  set split [balance_split_region $region_net $index]
+  if {[llength $split]} {
+    dict set regions $label [list $region_net [lindex $split 0]]
+    lappend tree_nets {*}$split
+  } else {
+    lappend tree_nets $region_net
+  }
 }
 puts "Gate feed buffers       [balance_feed_gates [list $gated_net $pg_clk_net]]"
 set gate_nets [balance_gate_nets [list $gated_net $pg_clk_net]]
-set tree_nets [list $gated_net $ungated_net $pg_clk_net {*}$gate_nets]
-dict for {label entry} $regions {
-  if {[lindex $entry 1] ne ""} {
-    lappend tree_nets [lindex $entry 1]
-  }
-}
+lappend tree_nets {*}$gate_nets
 detailed_placement
 puts "Inferred gates          [llength $gate_nets]"
 
