@@ -141,6 +141,12 @@ for {set round 0} {$round < 3} {incr round} {
   detailed_placement
   estimate_parasitics -global_routing
 }
+
+# The gate pads and the design-rule repair above move clock arrivals and
+# loads after the hold repair, and left SRAM write-data pins of one bank 1.3
+# ps short of hold at FF in a trial, so hold is repaired once more.
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
 check_placement
 global_route -end_incremental
 
