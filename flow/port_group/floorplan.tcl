@@ -53,6 +53,17 @@ set core_width  [expr {max(sqrt($core_area / $aspect), $min_width)}]
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {max($core_area / $core_width, $min_height)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# The outline is frozen at the size that release 1.1's netlist set, since the
+# top's floorplan, bumps and grid are built around it. A smaller netlist only
+# leaves the core less full, and one that needs more stops here.
+set frozen_core 89.64
+if {$core_width > $frozen_core || $core_height > $frozen_core} {
+  error [format "the netlist needs a %.3f x %.3f um core, over the frozen %.3f um" \
+    $core_width $core_height $frozen_core]
+}
+set core_width  $frozen_core
+set core_height $frozen_core
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 
