@@ -11,7 +11,7 @@ import sys
 from collections import Counter, defaultdict
 from concurrent.futures import ProcessPoolExecutor
 
-from netlist_reader import FLOP, GATE, NetlistError, PHYSICAL, kit_cell, read_netlist, top_module
+from netlist_reader import FLOP, GATE, NetlistError, PHYSICAL, kit_cell, read_netlist, regional_gate, top_module
 
 TOP = "bulwark_fe"
 PARTITION = "port_group"
@@ -36,6 +36,7 @@ CLASSES = (
     ("repair",    "repair cells"),
     ("port",      "port and scan-out buffers"),
     ("clock",     "clock gates and tree"),
+    ("igate",     "inferred clock gates"),
     ("tie",       "tie cells"),
 )
 APART = (
@@ -48,8 +49,10 @@ HEADER = """\
 Cell classes by level and stage
 Inverters on flop QN are synthesized INV cells whose A input is on a net
 driven by a flop's QN pin. They are not counted again in other synthesized
-logic. Taps, fillers and decaps are counted apart and are not in the cells
-total, nor are SRAM macros and partition instances."""
+logic. Clock gates and tree are the regional gates (ICGs named u_icg) and the
+clock tree buffers, and inferred clock gates are every other ICG. Taps,
+fillers and decaps are counted apart and are not in the cells total, nor are
+SRAM macros and partition instances."""
 
 # ----------------------------------------------------------------------------
 # Names written after synthesis
@@ -78,6 +81,9 @@ FLOW_NAMES = (
     ("clkload",                r"clkload\d+",                           "clock"),
     ("clock_trunk_",           r"clock_trunk_(?:root|\d+_\d+|\d+_delay\d+)", "clock"),
     ("clock_ungated",          r"clock_ungated",                        "clock"),
+    ("clock_direct_",          r"clock_direct_\d+",                     "clock"),
+    ("clock_small_",           r"clock_small_\d+",                      "clock"),
+    ("clock_gate_feed_",       r"clock_gate_feed_\d+",                  "clock"),
     ("clock_sram_",            r"clock_sram_\d+",                       "clock"),
     ("clock_gate_pad_",        r"clock_gate_pad_\d+_\d+",               "clock"),
     ("core_clk_ungated_",      r"core_clk_ungated_(?:buffer|delay)\d+", "clock"),
@@ -97,6 +103,10 @@ SYNTHESIS_NAME = re.compile(r"^_\d+_$|[.$]")
 
 class CheckError(Exception):
     pass
+
+
+def gate_class(name):
+    return "clock" if regional_gate(name) else "igate"
 
 
 def name_class(name):
@@ -255,7 +265,9 @@ def classify(path, instances, nets, pins):
 
         # Inverters named by the flow stay in their own class, so a repair
         # inverter behind a flop is counted as a repair cell.
-        if master_kind != "logic":
+        if master_kind == "clock":
+            counts[gate_class(name)] += 1
+        elif master_kind != "logic":
             counts[master_kind] += 1
         elif kind != "synthesis":
             counts[kind] += 1

@@ -21,24 +21,32 @@ set gate  [expr {[info exists ::env(GATE)] ? $::env(GATE) : ""}]
 # ----------------------------------------------------------------------------
 # Sinks behind the regional gate
 # ----------------------------------------------------------------------------
-# The tree below the gate holds only buffers and inverters, so a walk through
-# them from the gate output finds every gated register.
+# The tree below the gate holds buffers, inverters and the gates inferred by
+# synthesis, so a walk through them from the gate output finds every gated
+# register. The registers behind an inferred gate are also listed apart.
 proc tree_sinks {net} {
   set sinks {}
-  set nets [list $net]
+  set nets [list [list $net 0]]
   while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net inferred
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
+            lappend nets [list [$output getNet] $inferred]
           }
         }
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output ne "NULL"} {
+          lappend nets [list $output 1]
+        }
       } else {
-        lappend sinks "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+        dict set sinks "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]" $inferred
       }
     }
   }
@@ -51,9 +59,7 @@ if {$gate ne ""} {
   if {$gate_inst eq "NULL"} {
     error "no clock gate $gate in the design"
   }
-  foreach sink [tree_sinks [[$gate_inst findITerm GCLK] getNet]] {
-    dict set gated $sink 1
-  }
+  set gated [tree_sinks [[$gate_inst findITerm GCLK] getNet]]
 }
 
 # ----------------------------------------------------------------------------
@@ -88,18 +94,26 @@ puts $report [format "%-10s %-8s %6s %8s %8s %8s %6s %9s %9s" \
   clock group sinks lat_min lat_mean lat_max skew late_max slew_max]
 
 foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
-  set direct {}
-  set behind {}
+  set direct   {}
+  set behind   {}
+  set inferred {}
   foreach pin [all_registers -rise_clock $clock -clock_pins -edge_triggered] {
-    if {[dict exists $gated [get_full_name $pin]]} {
-      lappend behind $pin
-    } else {
+    set name [get_full_name $pin]
+    if {![dict exists $gated $name]} {
       lappend direct $pin
+    } else {
+      lappend behind $pin
+      if {[dict get $gated $name]} {
+        lappend inferred $pin
+      }
     }
   }
   set groups [list all [concat $direct $behind]]
   if {[llength $behind]} {
     lappend groups gated $behind ungated $direct
+  }
+  if {[llength $inferred]} {
+    lappend groups inferred $inferred
   }
   foreach {group pins} $groups {
     if {![llength $pins]} continue

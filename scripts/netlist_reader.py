@@ -234,12 +234,20 @@ FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
 GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINVDC)")
 
+# The nine regional gates are the wrapped ICGs named u_icg. Every other ICG
+# was inferred by synthesis for a group of flops with one load enable.
+REGIONAL_GATE = re.compile(r"(?:^|[./])u_icg$")
+
 
 def kit_cell(cell):
     match = KIT_CELL.match(cell)
     if match is None:
         return None, None
     return match.group("base"), match.group("vt")
+
+
+def regional_gate(name):
+    return REGIONAL_GATE.search(name.replace("\\", "")) is not None
 
 
 # ----------------------------------------------------------------------------

@@ -10,6 +10,8 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+from netlist_reader import regional_gate
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--gds", required=True)
@@ -65,7 +67,7 @@ components, nets = read_def(args.def_file)
 # ----------------------------------------------------------------------------
 # Clock trunk
 # ----------------------------------------------------------------------------
-# Followed from the clock pin through repeaters up to each clock gate and
+# Followed from the clock pin through repeaters up to each regional gate and
 # partition pin.
 driven = {}
 for name, pins in nets.items():
@@ -88,7 +90,7 @@ while pending:
             continue
         master = components[inst][0]
         parent[inst] = driver
-        if GATE_MASTER.match(master):
+        if GATE_MASTER.match(master) and regional_gate(inst):
             gates.append(inst)
         elif args.partition and master == args.partition:
             partitions.append(inst)
@@ -103,14 +105,15 @@ for inst in gates + partitions:
         inst = parent[inst]
 
 if not gates and not partitions:
-    sys.exit(f"no clock gate found behind {args.clock}")
+    sys.exit(f"no regional gate found behind {args.clock}")
 
 partition_gate = None
 if partitions:
     own_components, _ = read_def(args.partition_def, keep_nets=False)
-    own_gates = [c for c in own_components.values() if GATE_MASTER.match(c[0])]
+    own_gates = [component for name, component in own_components.items()
+                 if GATE_MASTER.match(component[0]) and regional_gate(name)]
     if len(own_gates) != 1:
-        sys.exit(f"expected one clock gate in {args.partition_def}, found {len(own_gates)}")
+        sys.exit(f"expected one regional gate in {args.partition_def}, found {len(own_gates)}")
     partition_gate = own_gates[0][1:3]
 
 # ----------------------------------------------------------------------------
@@ -194,4 +197,4 @@ while not iterator.at_end():
 view.zoom_fit()
 height = int(args.width * die.height() / die.width())
 view.save_image(args.png, args.width, height)
-print(f"{len(gates)} gates in the level, {len(partitions)} partitions, {len(segments)} trunk segments")
+print(f"{len(gates)} regional gates in the level, {len(partitions)} partitions, {len(segments)} trunk segments")

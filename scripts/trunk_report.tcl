@@ -114,8 +114,8 @@ foreach line [split $annotation \n] {
 # ----------------------------------------------------------------------------
 # Sinks
 # ----------------------------------------------------------------------------
-# A sink is the clock pin of a register or SRAM. Clock gates are passed
-# through, so they count as no sink.
+# A sink is the clock pin of a register or SRAM. Clock gates, regional and
+# inferred, are passed through, so they count as no sink.
 set core_sinks [all_registers -clock core_clk -clock_pins]
 if {![llength $core_sinks]} {
   error "core_clk reaches no register"
@@ -235,9 +235,10 @@ if {[info exists ::env(PARTITION_REPORT)]} {
 # ----------------------------------------------------------------------------
 # Clock network from the core_clk pin
 # ----------------------------------------------------------------------------
-# Buffers and inverters are walked through. A clock gate starts a region, and
-# every other clock pin is a sink of the region it lies in: registers, SRAMs
-# and the partitions' core_clk pins.
+# Buffers and inverters are walked through. A regional gate (an ICG named
+# u_icg) starts a region, and every other clock pin is a sink of the region
+# it lies in: registers, SRAMs and the partitions' core_clk pins. An inferred
+# gate is walked through as well, so its flops are sinks of the region above.
 set block [ord::get_db_block]
 
 proc pin_name {iterm} {
@@ -245,6 +246,7 @@ proc pin_name {iterm} {
 }
 
 set gates      {}
+set inferred   0
 set partitions {}
 set sinks      {}
 set nets [list [list [[$block findBTerm core_clk] getNet] ungated]]
@@ -258,10 +260,17 @@ while {[llength $nets]} {
     if {[$master isBlock] && [$master getName] eq "port_group"} {
       lappend partitions [pin_name $iterm]
     } elseif {[string match ICG* [$master getName]]} {
-      if {[$iterm getMTerm] eq [$master findMTerm CLK]} {
-        set gate [string map {\\ {}} [$inst getName]]
+      if {[$iterm getMTerm] ne [$master findMTerm CLK]} continue
+      set gate   [string map {\\ {}} [$inst getName]]
+      set output [[$inst findITerm GCLK] getNet]
+      if {[regexp {(^|[./])u_icg$} $gate]} {
         lappend gates $gate
-        lappend nets [list [[$inst findITerm GCLK] getNet] $gate]
+        lappend nets [list $output $gate]
+      } else {
+        incr inferred
+        if {$output ne "NULL"} {
+          lappend nets [list $output $region]
+        }
       }
     } elseif {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
       set output [[$inst findITerm Y] getNet]
@@ -276,6 +285,8 @@ while {[llength $nets]} {
 if {![llength $gates] && ![llength $partitions]} {
   error "core_clk reaches no regional gate"
 }
+puts "core_clk reaches [llength $gates] regional gates, [llength $partitions] partition pins\
+  and $inferred inferred gates"
 
 # ----------------------------------------------------------------------------
 # Flat figures
