@@ -124,7 +124,10 @@ connections, parameters).
 
 ``scripts/check_gating.py`` traces core_clk from the top's port through
 buffers, inverters and ICG cells to the clock pins of the flops. A flop
-reached through at least one ICG is gated. Where the trace reaches the
+reached through a regional gate (an ICG whose instance name ends in
+``u_icg``) is gated, also where an inferred gate lies between the regional
+gate and the flop. A flop behind an inferred gate that no regional gate
+feeds is ungated, and the check lists such gates. Where the trace reaches the
 core_clk pin of a partition, the partition's netlist is traced from its own
 core_clk port and its flops are added per instance. The share of gated flops
 over all core_clk flops of the slice must be at least 90%. Only the whole
@@ -133,8 +136,7 @@ slice is judged, because the target is set for the slice.
 Flops include the scan flops and the reset synchronizer flops. SRAM clock
 pins are reported but not counted. The check fails if core_clk reaches any
 other pin, for example a logic gate or an enable pin, because such a net
-cannot be classified. Any ICG counts as a gate, whether it is a regional gate
-or not.
+cannot be classified.
 
 6 Scan shift
 ============
@@ -268,6 +270,8 @@ slvt_bad_share                    SLVT           netlist with two SLVT cells amo
 slvt_bad_unread                   SLVT           netlist with a behavioural statement
 gating_bad_share                  gated flops    one of three core_clk flops behind a gate
 gating_bad_stray_pin              gated flops    core_clk drives a logic gate
+gating_bad_inferred_on_core_clk   gated flops    an inferred gate straight on core_clk,
+                                                 which leaves two of eleven flops ungated
 scan_bad_broken_chain             scan shift     partition netlist with the scan input of
                                                  stage 400 of chain 3 tied low
 view_compare_bad_wrong_corner     views          the fast view timed against the slow

@@ -498,6 +498,81 @@ the nine gates, the slice's insertion delay and skew, and the pg_clk
 insertion and skew of each partition copy are given in the Bulwark-FE Clock
 Trunk Report, which is generated from the trunk reports of run M.
 
+7.4 Register clock gates
+------------------------
+
+Below the regional gates, synthesis replaces the load-enable multiplexer of
+every group of at least four flops that share one enable and one clock by a
+clock gate of its own (the kit's ICG cell). The inferred gates and the flops
+behind them are listed by unit in the following table.
+
+=======================================  =========  =====  ======  ==========
+Unit and registers                       Clock      Gates  Flops   Per level
+=======================================  =========  =====  ======  ==========
+Partition crossing FIFO words            core_clk   22     257     5,654
+Partition FIFO write pointers            core_clk   2      14      28
+Partition prefetch head and second       core_clk   4      72      288
+Partition beat receive entries           core_clk   4      65      260
+Partition fetch port bitmap              core_clk   1      64      64
+Top split sub-bitmaps and links          core_clk   2      260     520
+Top lookup bitmap                        core_clk   1      64      64
+Top descriptor queue write side          core_clk   1      40      40
+Top pending queue groups and pointers    core_clk   16     8, 10   144
+Top read hub window pointers             core_clk   4      8       32
+Top allocator pointer                    core_clk   1      8       8
+Top register map read and table data     core_clk   2      32      64
+Top register port core side              core_clk   2      32, 49  81
+Top register port mgmt side              mgmt_clk   2      32, 49  81
+=======================================  =========  =====  ======  ==========
+
+A partition holds 33 inferred gates for 6,294 flops, and the top 31 for
+1,034 flops. Each FIFO word has its own gate, enabled by the write-pointer
+decode of the core side, so the words remain qualified crossing data.
+
+The minimum width of four follows from area and power at the typical
+corner. An ICGx1 takes 0.262 um^2 and a BUFx4 in LVT 0.102 um^2, which a
+gated net of ten flops or fewer needs so that it has a clock tree, against
+about 0.117 um^2 of multiplexer per flop. Four flops are the first group
+whose multiplexers (0.468 um^2) outweigh gate and buffer (0.364 um^2). The
+gate's clock pin (2.19 fF) and latch draw about 1.4 fJ in every cycle,
+against about 0.85 fJ for the clock pin of one flop, so a gate of four flops
+saves power wherever the enable is low in more than about two cycles of five.
+
+The largest groups of registers with a load enable that keep their
+multiplexer are listed in the following table. Synthesis gates no register whose outermost choice holds a
+constant (a synchronous reset), since the reset would then have to open the
+gate, and this release does not change the RTL.
+
+=======================================  ======  ==============================
+Registers                                Flops   Reason
+=======================================  ======  ==============================
+Top copy counts                          1,024   synchronous reset
+Top reachability matrix rows             512     synchronous reset
+Top allocator free bitmap                256     synchronous reset
+Top descriptor queue counts and flags    76      synchronous reset
+Top register map staged word             32      synchronous reset
+Top descriptor queue read registers      296     left ungated by synthesis,
+                                                 cause not traced
+Partition link transmit words            512     input over the crossing's
+                                                 max-delay exception
+Partition CRC, FIFO read pointers        122     synchronous reset
+=======================================  ======  ==============================
+
+Every inferred gate's test pin takes scan_en, so scan shift holds it open
+as it holds the regional gates, and the functional mode holds scan_en at 0.
+The clock-tree stage splits each region that holds inferred gates at its
+root into one buffer for the gates and one for the other sinks, each with a
+tree of its own, because a single tree over both clocks the other sinks as
+late as the farthest gate. Each inferred gate takes its clock through a
+buffer of its own, so that a pad in front of one gate leaves the others as
+they are. The stage builds the tree of every gated net, gives a gated net of
+ten flops or fewer a buffer, and then pads each branch at its root until the
+flops behind every gate see the clock when the region's other flops do. A branch is padded with whole delay
+buffers of about 18 ps, and the last pad takes the buffer size and threshold
+that bring the branch nearest to the region's latest. The inferred gates are
+the SLVT ICGx2, because their delay adds to every gated flop's insertion
+delay.
+
 8 Floorplan
 ===========
 

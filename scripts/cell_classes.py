@@ -84,6 +84,7 @@ FLOW_NAMES = (
     ("clock_direct_",          r"clock_direct_\d+",                     "clock"),
     ("clock_small_",           r"clock_small_\d+",                      "clock"),
     ("clock_gate_feed_",       r"clock_gate_feed_\d+",                  "clock"),
+    ("clock_gates_",           r"clock_gates_\d+",                      "clock"),
     ("clock_sram_",            r"clock_sram_\d+",                       "clock"),
     ("clock_gate_pad_",        r"clock_gate_pad_\d+_\d+",               "clock"),
     ("core_clk_ungated_",      r"core_clk_ungated_(?:buffer|delay)\d+", "clock"),
