@@ -1,0 +1,6 @@
+// ============================================================================
+// window.f
+// Window over the first cell of the idle_wake run
+// ============================================================================
++window_from_ns=1182
++window_to_ns=1732
