@@ -45,8 +45,20 @@ SIMULATE_NETLIST = rm -f $(2)/status $(2)/sim.log \
 	     $(SRAM_MODELS) tests/checks/$(1).sv --top $(1) --timescale 1ns/1ps --seed 1 --threads $(TOOL_THREADS) \
 	     > $(2)/sim.log 2>&1; echo $$? > $(2)/status; }
 
+# $(1) run folder, $(2) plusargs that choose the test and the window. The
+# testbench runs unchanged, with the dump module as a second top. Arrays are
+# dumped as well, because the FIFO words and the reachability rows are held
+# in arrays.
+TB_LIST := tb/files.f
+
+SIMULATE_IDLE = mkdir -p $(1) && rm -f $(1)/status $(1)/sim.log $(1)/idle.vcd \
+	&& { timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim -f $(RTL_LIST) $(RTL_MODELS) -f $(TB_LIST) \
+	     tests/checks/idle_power_dump.sv --top bulwark_fe_tb --top idle_power_dump --timescale 1ns/1ps \
+	     --seed 1 --threads $(TOOL_THREADS) +vcd_arrays +idle_dump=$(1)/idle.vcd $(2) \
+	     > $(1)/sim.log 2>&1; echo $$? > $(1)/status; }
+
 .PHONY: checks check-four-state check-four-state-netlist check-latency check-scan \
-	check-scan-port_group check-scan-bulwark_fe check-bad-inputs
+	check-scan-port_group check-scan-bulwark_fe check-bad-inputs idle-dump
 
 checks: check-four-state check-four-state-netlist check-latency check-scan
 
@@ -92,12 +104,19 @@ check-scan-port_group check-scan-bulwark_fe: check-scan-%:
 		--log $(CHECK_DIR)/scan_$*/sim.log --status $(CHECK_DIR)/scan_$*/status
 
 # ----------------------------------------------------------------------------
+# Idle window of the testbench, dumped for the power at idle
+# ----------------------------------------------------------------------------
+idle-dump:
+	@echo "idle window of the testbench, RTL activity"
+	@$(call SIMULATE_IDLE,$(CHECK_DIR)/idle_power,$(IDLE_WINDOW_ARGS))
+
+# ----------------------------------------------------------------------------
 # Bad inputs, each expected to fail for its stated reason
 # ----------------------------------------------------------------------------
 # A case folder holds the bad input and a file expect with the text that the
 # check must print. A case that passes, or fails for another reason, fails.
 BAD_CASES := $(notdir $(wildcard tests/cases/four_state_bad_* tests/cases/latency_bad_* \
-	tests/cases/scan_bad_*))
+	tests/cases/scan_bad_* tests/cases/idle_power_bad_*))
 CASE_DIR   = $(CHECK_DIR)/cases/$@
 
 EXPECT_FAILURE = status=$$?; \
@@ -127,3 +146,11 @@ scan_bad_%:
 	@$(call SIMULATE_SCAN,port_group,$(CASE_DIR))
 	@$(PYTHON) scripts/check_scan.py judge --chains build/port_group/scan_chains.txt \
 		--log $(CASE_DIR)/sim.log --status $(CASE_DIR)/status > $(CASE_DIR)/verdict.txt; $(EXPECT_FAILURE)
+
+# The case's plusargs give the window's times in place of the testbench's
+# own idle window
+idle_power_bad_%:
+	@mkdir -p $(CASE_DIR)
+	@$(call SIMULATE_IDLE,$(CASE_DIR),$(IDLE_WINDOW_ARGS) -f tests/cases/$@/window.f)
+	@$(PYTHON) scripts/idle_power.py $(IDLE_PG_ARGS) --run $(CASE_DIR) --out $(CASE_DIR)/idle_power.txt \
+		> $(CASE_DIR)/verdict.txt; $(EXPECT_FAILURE)
