@@ -14,6 +14,13 @@ TOP = "bulwark_fe"
 
 TARGET_UTILIZATION = 58.0
 UTILIZATION_TOLERANCE = 5.0
+
+# The partition's outline is frozen at the size that the planned utilization
+# gave release 1.1's netlist, so a smaller netlist leaves the core less full.
+# Placement must stay under the plan's upper bound, and a core under 40% full
+# is taken for a wrong outline.
+UTILIZATION_LEAST = 40.0
+FROZEN_CORE_UM2 = 89.64 * 89.64
 CHANNEL_MAX = 12.0
 CHAIN_MAX = 1000
 HALO_MIN = 1.0
@@ -241,9 +248,11 @@ def check_cells(report, level, layout, sizes, classes):
     cells = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in layout["components"].values()
                 if classes.get(c["master"]) == "CORE")
     utilization = 100.0 * cells / core if core else 0.0
-    report.check("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{utilization:.1f}% of {core:.0f} um2, target {TARGET_UTILIZATION:.0f}% "
-                 f"+/- {UTILIZATION_TOLERANCE:.0f}")
+    report.check("frozen outline", abs(core - FROZEN_CORE_UM2) < 1.0,
+                 f"core rows {core:.1f} um2, frozen {FROZEN_CORE_UM2:.1f} um2")
+    report.check("utilization", UTILIZATION_LEAST <= utilization <= TARGET_UTILIZATION + UTILIZATION_TOLERANCE,
+                 f"{utilization:.1f}% of {core:.0f} um2, wanted {UTILIZATION_LEAST:.0f}% to "
+                 f"{TARGET_UTILIZATION + UTILIZATION_TOLERANCE:.0f}%")
 
 
 # ----------------------------------------------------------------------------
