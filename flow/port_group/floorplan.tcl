@@ -91,10 +91,16 @@ set_routing_layers -signal M2-M5 -clock M4-M5
 # Both sides of every clock-domain crossing keep their polarity, so that the
 # synchronizers and qualified words stay as the crossing schemes describe them.
 # The RTL check finds no partner for the inverted prefetch and fetch bitmaps
-# and pointers, so they keep theirs too.
+# and pointers, so they keep theirs too. With the inferred clock gates the
+# step also inverted a FIFO write index bit, a scheduler in-flight bit and an
+# entry link bit, and the RTL check then paired neither FIFO's write pointers
+# nor the scheduler's counts (partition sign-off of run P, rtl item), so
+# those registers keep their polarity as well.
 set polarity_keep {
   *_sync.* *gray_q* *u_path_reset.* *u_fifo.storage*
   *u_prefetch.head_bitmap_q* *u_prefetch.second_bitmap_q* *u_prefetch.second_pointer_q* *u_fetch_port.bitmap_q*
+  *u_fifo.write_index_q* *u_fifo.write_address_q* *u_scheduler.in_flight_q* *u_scheduler.used_q*
+  *u_beat_receive.entry_link_q*
 }
 set polarity_keep_links 0
 source $::env(FLOW_DIR)/register_polarity.tcl
