@@ -77,6 +77,7 @@ FLOW_NAMES = (
     ("input",                  r"input\d+",                             "port"),
     ("output",                 r"output\d+",                            "port"),
     ("scan_out_buffer_",       r"scan_out_buffer_\d+",                  "port"),
+    ("input_pin_buffer_",      r"input_pin_buffer_\d+",                 "port"),
     ("clkbuf_",                r"clkbuf_\S+",                           "clock"),
     ("clkload",                r"clkload\d+",                           "clock"),
     ("clock_trunk_",           r"clock_trunk_(?:root|\d+_\d+|\d+_delay\d+)", "clock"),

@@ -142,9 +142,58 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -global_routing
 }
 
-# The gate pads and the design-rule repair above move clock arrivals and
-# loads after the hold repair, and left SRAM write-data pins of one bank 1.3
-# ps short of hold at FF in a trial, so hold is repaired once more.
+# ----------------------------------------------------------------------------
+# Buffers at far input pins
+# ----------------------------------------------------------------------------
+# Repair takes some port buffers out and drives the port from a cell up to 90
+# um inside. The top's timing view then lumps that wire into the pin's load,
+# and three register-port inputs of a trial differed from the netlist by 13
+# ps. Each data input whose nearest load is more than 20 um from its pin gets
+# a buffer at the pin.
+set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set port_reach  [expr {20 * $dbu}]
+set far_ports   0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {[llength [get_clocks -quiet [$bterm getName]]]} continue
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set loads [$net getITerms]
+  set nearest ""
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found load_x load_y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+    }
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest eq "" || $nearest <= $port_reach} continue
+  set name   input_pin_buffer_$far_ports
+  set inst   [odb::dbInst_create $block $port_master $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr far_ports
+}
+puts "Input pins given a buffer: $far_ports"
+detailed_placement
+
+# The gate pads, the pin buffers and the design-rule repair above move clock
+# arrivals and loads after the hold repair, and left SRAM write-data pins of
+# one bank 1.3 ps short of hold at FF in a trial, so hold is repaired once
+# more.
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
