@@ -514,7 +514,7 @@ Partition FIFO write pointers            core_clk   2      14      28
 Partition prefetch head and second       core_clk   4      72      288
 Partition beat receive entries           core_clk   4      65      260
 Partition fetch port bitmap              core_clk   1      64      64
-Top split sub-bitmaps and links          core_clk   2      260     520
+Top split sub-bitmaps and links          core_clk   1      520     520
 Top lookup bitmap                        core_clk   1      64      64
 Top descriptor queue write side          core_clk   1      40      40
 Top pending queue groups and pointers    core_clk   16     8, 10   144
@@ -525,7 +525,7 @@ Top register port core side              core_clk   2      32, 49  81
 Top register port mgmt side              mgmt_clk   2      32, 49  81
 =======================================  =========  =====  ======  ==========
 
-A partition holds 33 inferred gates for 6,294 flops, and the top 31 for
+A partition holds 33 inferred gates for 6,294 flops, and the top 30 for
 1,034 flops. Each FIFO word has its own gate, enabled by the write-pointer
 decode of the core side, so the words remain qualified crossing data.
 
