@@ -243,7 +243,11 @@ foreach inst [$block getInsts] {
 # synchronizers and qualified words stay as the crossing schemes describe them.
 # So do the enable flops and the reachability input register, which later
 # steps find by name, and the data paths for which the RTL check finds no
-# partner once inverted.
+# partner once inverted. The allocator, copy-count, split-control, lookup,
+# pending-head, register-map and intake registers at the end of the list
+# were inverted once the netlist had inferred gates, and the RTL check of
+# run Q's top then paired neither them nor the queues and split registers
+# that they feed.
 set polarity_keep {
   *_sync.* *u_core_reset.* *u_mgmt_reset.*
   *u_register_port.request_q* *u_register_port.done_q* *u_register_port.hold_write_q*
@@ -253,6 +257,10 @@ set polarity_keep {
   *u_intake.delay3_data_q* *u_queue.bitmap_q* *u_queue.pointer_q* *u_queue.write_pointer_q*
   *u_queue.write_parity_q* *u_queue.link_q* *u_queue.read_link_q* *u_split.sub_bitmap_q*
   *u_register_port.core_data_q* *u_register_map.staged_low_q* *u_register_map.read_data_q*
+  *u_allocator.free_q* *u_allocator.chunk_free_q* *u_allocator.candidate_valid_q*
+  *u_allocator.column_free_q* *u_copy_counts.count_q* *u_lookup.u_split.ahead_q*
+  *u_lookup.read_q* *u_lookup.bitmap_valid_q* *u_pending.head_q* *u_register_map.copies_q*
+  *u_intake.pending_q*
 }
 
 # The intake and read-hub pipelines cross between clock trees, where a link
