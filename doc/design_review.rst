@@ -117,7 +117,7 @@ S6   A 64-bit group entry written as two     serious   A low-word write is only 
      half new.
 ===  ======================================  ========  ======================================  ==============================
 
-2 Review of the register clock gates
+3 Review of the register clock gates
 ====================================
 
 The plan for release 1.2, register clock gates below the regional gates
@@ -128,20 +128,24 @@ The findings are listed in the following table.
 ===  ======================================  ========  ======================================  ==============================
 ID   Failing case                            Severity  Fix                                     Covered by
 ===  ======================================  ========  ======================================  ==============================
-C1   The partition's beat register stays on  serious   Balancing is a step of the clock-tree   the clock-tree stage's region
-     the regional tree and writes all 22               stage at both levels: each inferred     lines (branch means within a
-     FIFO words, which behind their gates              gate has a feed buffer, the region's    few ps), the partition's
-     see the clock 40 to 60 ps later, so               other sinks sit behind a buffer of      clock report through the
-     the write data fails hold, and the                their own, and each branch is padded    inferred gates, the hold
-     tree scripts neither balance listed               to the latest. The latency and          buffer count over the slice,
-     nets nor trace through a gate.                    register-pin walks pass through ICGs.   flat hold at FF
-C2   Every gated net needs a tree, but the   serious   Every inferred gate's output net is     ``signoff run --only
-     tree stages list their nets, and a                given to the tree builder, and a        clocks,electrical`` at both
-     clock of ten registers or fewer may be            gated net of ten flops or fewer gets    levels, the stage's count of
-     left with no buffer, which the                    a buffer after the tree.                small gated nets given a
-     sign-off's clocks check fails.                                                            buffer
-C3   The top's equivalence job cannot read   minor     Both equivalence jobs take library      the equivalence check of both
-     the synthesis hints, so nothing lets a            clock gates as enables in their         levels on the placed
-     gate stand for the multiplexer of the             settings, and the partition's job also  netlists, exit 0
-     RTL.                                              reads the hints.
+C1   The partition's beat register stays on  serious   Balancing is a step of the clock-tree   run R: the region lines (branch
+     the regional tree and writes all 22               stage at both levels: each inferred     means within 4.0 ps in the
+     FIFO words, which behind their gates              gate has a feed buffer, the region's    partition and 3.9 ps at the
+     see the clock 40 to 60 ps later, so               other sinks sit behind a buffer of      top), the partition's clock
+     the write data fails hold, and the                their own, and each branch is padded    report through the gates, flat
+     tree scripts neither balance listed               to the latest. The latency and          hold at FF (+2.9 ps); the hold
+     nets nor trace through a gate.                    register-pin walks pass through ICGs.   buffers (6,624) miss their cap
+C2   Every gated net needs a tree, but the   serious   Every inferred gate's output net is     run R: the sign-off's clocks
+     tree stages list their nets, and a                given to the tree builder, and a        and electrical items at both
+     clock of ten registers or fewer may be            gated net of ten flops or fewer gets    levels, and the stage's count
+     left with no buffer, which the                    a buffer after the tree.                of small gated nets given a
+     sign-off's clocks check fails.                                                            buffer (none was needed)
+C3   The top's equivalence job cannot read   minor     Both equivalence jobs take library      the partition's job on its
+     the synthesis hints, so nothing lets a            clock gates as enables in their         placed netlist (exit 0, make
+     gate stand for the multiplexer of the             settings, and the partition's job also  ci) and the top's on its
+     RTL.                                              reads the hints.                        synthesized netlist (exit 0);
+                                                                                               on the top's placed netlist
+                                                                                               the job ends without a verdict
+                                                                                               (exit 2), and the sign-off's
+                                                                                               equiv and rtl items cover it
 ===  ======================================  ========  ======================================  ==============================

@@ -38,7 +38,7 @@ Trunk report    ``bulwark_fe``               Bulwark-FE Clock Trunk Report
 
 The kit has one set of extraction rules, so the SPEF of each level serves the
 slow, typical and fast corners alike. The figures in these notes are those of
-the release run (run M in the project's run table) unless a section names
+the release run (run R in the project's run table) unless a section names
 another run.
 
 2 Pins
@@ -104,10 +104,10 @@ insertion delay in the following table, which is also in the Liberty views.
 ===============================  ==========  ==========
 Figure                           SS          FF
 ===============================  ==========  ==========
-Arrival at the nine gates        234 to 254  139 to 148
-Mean arrival at the sinks        431 ps      253 ps
-Largest arrival at any sink      471 ps      297 ps
-Skew across the slice            71 ps       57 ps
+Arrival at the nine gates        229 to 239  138 to 144
+Mean arrival at the sinks        497 ps      298 ps
+Largest arrival at any sink      548 ps      332 ps
+Skew across the slice            60 ps       43 ps
 ===============================  ==========  ==========
 
 Every figure is counted from the core_clk pin. The limits of the
@@ -128,16 +128,16 @@ port. The insertion delays are listed in the following table.
 ==========================  ==================  ==================
 Clock                       SS                  FF
 ==========================  ==================  ==================
-pg_clk0, pg_clk1            158 ps, skew 7 ps   96 ps, skew 7 ps
-pg_clk2                     175 ps, skew 7 ps   103 ps, skew 7 ps
-pg_clk3                     175 ps, skew 7 ps   103 ps, skew 7 ps
-mgmt_clk, mean at sinks     160 ps              114 ps
+pg_clk0, pg_clk1            125 ps, skew 5 ps   81 ps, skew 5 ps
+pg_clk2                     147 ps, skew 5 ps   91 ps, skew 5 ps
+pg_clk3                     147 ps, skew 5 ps   92 ps, skew 5 ps
+mgmt_clk, mean at sinks     277 ps              183 ps
 ==========================  ==================  ==================
 
 The pg_clk figures are the largest arrival inside each copy, measured from
 the top's pin with both levels' netlists and parasitics read flat, against
 limits of 350 ps and 80 ps. The mgmt_clk figure is the sign-off command's
-mean arrival of run M.
+mean arrival of run R.
 
 4 Abstract and outline
 ======================
@@ -219,14 +219,14 @@ supply pins. The drop of the bumps and the package is outside this budget.
 The figures of the release run are listed in the following table.
 
 ========================  ================  ================
-Figure                    Run M             Limit
+Figure                    Run R             Limit
 ========================  ================  ================
-Power at the workload     160.7 mW          none
+Power at the workload     140.9 mW          none
 Static drop, top          1.906% (VSS)      2.5%
-Static drop, partition    0.166% (VSS)      0.5%
+Static drop, partition    0.151% (VSS)      0.5%
 ========================  ================  ================
 
-The VDD drop is 1.768% at the top and 0.160% in the partition. The power is
+The VDD drop is 1.641% at the top and 0.134% in the partition. The power is
 that of the testbench's workload run at TT, with each partition
 counted with its own run and each SRAM at the power that the Bulwark-FE
 Specification, section 9.7 gives it.
@@ -287,9 +287,11 @@ The top's Liberty holds the paths of the whole slice at its pins, with the
 partitions read as their own views. Each view was timed in a wrapper against
 the routed netlist with its parasitics under the same port constraints, at
 every corner (``make check-views``). Every modelled port of both levels lies
-within 5.5 ps of its netlist (1.2 ps at the partition), and the bound that
-the project holds them to
-is 10 ps. The reset pins are cut from the views (section 5).
+within 1.5 ps of its netlist (1.0 ps at the partition) in run R, and the
+bound that the project holds them to is 10 ps. The top buffers each data
+input at its pin, because a view lumps a long port wire into the pin's load
+and then differs from the netlist (13 ps on a register-port input before
+the buffers). The reset pins are cut from the views (section 5).
 
 9 Estimates and partial figures
 ===============================

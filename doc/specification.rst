@@ -496,7 +496,7 @@ The top places each partition's gate at the trunk's common arrival, so it
 drives the partition's core_clk pin 15 ps earlier. The measured arrivals of
 the nine gates, the slice's insertion delay and skew, and the pg_clk
 insertion and skew of each partition copy are given in the Bulwark-FE Clock
-Trunk Report, which is generated from the trunk reports of run M.
+Trunk Report, which is generated from the trunk reports of run R.
 
 7.4 Register clock gates
 ------------------------
@@ -737,6 +737,8 @@ Slice at placement, cells        100,000      117,000      145,768   run L
 Slice after routing, cells                                 169,017   run L
 Slice at placement, cells        100,000      117,000      135,647   run M
 Slice after routing, cells                                 148,789   run M
+Slice at placement, cells        100,000      117,000      104,111   run R
+Slice after routing, cells                                 121,997   run R
 ===============================  ===========  ===========  ========  ====================
 
 Both levels are larger than planned mainly because of inverters after
@@ -757,28 +759,34 @@ Recovery, section 3).
 
 The cells of the slice after routing are counted by class by the project's
 cell count (``make checks``), with four partitions, taps and fill left out.
-The following table gives them for release 1.0 (run L) and release 1.1
-(run M).
+The following table gives them for release 1.1 (run M) and release 1.2
+(run R).
 
 ==============================  =========  =========  =========  =========  =========  =========
-Class                           part. 1.0  part. 1.1  top 1.0    top 1.1    slice 1.0  slice 1.1
+Class                           part. 1.1  part. 1.2  top 1.1    top 1.2    slice 1.1  slice 1.2
 ==============================  =========  =========  =========  =========  =========  =========
 flops                               7,571      7,571      8,296      8,296     38,580     38,580
-inverters on a flop's output        1,147      1,051      4,997      5,539      9,585      9,743
-other synthesized logic            13,070     13,058     22,272     21,868     74,552     74,100
-hold buffers                        3,070        553      5,506      2,518     17,786      4,730
-repair cells                        2,472      1,447     13,066     10,489     22,954     16,277
-port and scan-out buffers             637        640      1,567      1,504      4,115      4,064
-clock gates, trees and trunk          203        163        389        400      1,201      1,052
-tie cells                               3          3        232        231        244        243
-cells                              28,173     24,486     56,325     50,845    169,017    148,789
+inverters on a flop's output        1,051        677      5,539      5,028      9,743      7,736
+other synthesized logic            13,058      6,758     21,868     20,702     74,100     47,734
+hold buffers                          553        759      2,518      3,588      4,730      6,624
+repair cells                        1,447        893     10,489     10,042     16,277     13,614
+port and scan-out buffers             640        641      1,504      1,574      4,064      4,138
+clock gates and tree                  163        605        400        746      1,052      3,166
+inferred clock gates                    0         33          0         30          0        162
+tie cells                               3          3        231        231        243        243
+cells                              24,486     17,940     50,845     50,237    148,789    121,997
 ==============================  =========  =========  =========  =========  =========  =========
 
-The partition columns are one copy. Release 1.1 holds 148,789 cells after
-routing against 169,017, with hold buffers down from 17,786 to 4,730 and
-repair cells from 22,954 to 16,277. The largest share of the repair cells
-that remain buffers the top's 256-bit buses between the intake, the buffer
-banks, the read hub and the partitions, which span about 200 um.
+The partition columns are one copy. Release 1.0 (run L) held 169,017 cells
+after routing, of which 17,786 hold buffers. Release 1.2 removes the
+load-enable multiplexers of 26,210 gated flops, so other synthesized logic
+falls by a third, while the inferred gates' trees and balance pads nearly
+triple the clock cells. Hold buffers rise to 6,624, over release 1.2's cap
+of 4,730. Most of them delay port inputs whose minimum delay is zero from
+the port registers' mean clock arrival, the top's intake pipeline and the
+SRAMs' write-data pins. The largest share of the repair cells buffers the
+top's 256-bit buses between the intake, the buffer banks, the read hub and
+the partitions, which span about 200 um.
 
 9.4 Area and outline
 --------------------
@@ -892,21 +900,21 @@ about 94 um across and takes its supply on its own M5 straps directly below
 the top's mesh, so it is given 0.5% (3.5 mV at 0.7 V). The top takes 2.5%
 (17.5 mV at 0.7 V).
 
-The partition's sign-off of run M reports 9.91 mW and a static drop of
-0.166% on VSS and 0.160% on VDD, within its share. The top's sign-off of run
-M reports 160.7 mW and a static drop of 1.906% (13.3 mV) on VSS and 1.768% on
-VDD, within the top's share. Release 1.0 (run L)
-reported 10.08 mW and 161.2 mW.
+The partition's sign-off of run R reports 5.17 mW and a static drop of
+0.151% on VSS and 0.134% on VDD, within its share. The top's sign-off of run R reports
+140.9 mW and a static drop of 1.906% (13.3 mV) on VSS and 1.641% on VDD, within the top's share.
+Release 1.1 (run M) reported 9.91 mW and 160.7 mW, and release 1.0 (run L)
+10.08 mW and 161.2 mW.
 
 9.8 Cell mix
 ------------
 
 SLVT cells may make up at most 28% of the cells at each level, which holds
-the die leakage budget. The SLVT check counts 1.4% of the slice's 135,647
-cells at placement, 2.7% of the top's own cells and 0.8% of the partition's.
-It was run on the placed netlists of run M. The clock trees, the repair
-after them and the top's ECO stage add SLVT cells later, and the share after
-routing is not counted by the check.
+the die leakage budget. The SLVT check counts 1.9% of the slice's 104,111
+cells at placement, 2.9% of the top's own cells and 1.3% of the partition's.
+It was run on the placed netlists of run R (1.4% of 135,647 in run M). The
+clock trees, the repair after them and the top's ECO stage add SLVT cells
+later, and the share after routing is not counted by the check.
 
 10 Verification and sign-off
 ============================
@@ -1022,27 +1030,20 @@ Reset simulation                   a short four-state simulation in which no
 10.4 Results
 ------------
 
-Run M is one build and sign-off of both levels from a clean checkout of
-release 1.1, and its figures against every target are listed in the
+Run R is one build and sign-off of both levels from a clean checkout of
+release 1.2, and its figures against every target are listed in the
 project's README with the run that gave each. The verdicts of its sign-off
 runs are listed in the following table.
 
 ==========================  ===========================================
 Run                         Verdict
 ==========================  ===========================================
-Partition, whole run        SIGNOFF PASS, 26 checks passed
-Top, whole run              SIGNOFF PASS, 28 checks passed
-Partition, release run      SIGNOFF FAIL on the mutant check alone, whose
-                            release bar the design's own testbench misses
-                            (22 of 30 against 26); 27 checks passed
-Top, release run            SIGNOFF FAIL on the mutant check alone
-                            (23 of 30 against 26); 29 checks passed
+{{SPEC_VERDICTS}}
 ==========================  ===========================================
 
-The release runs ran on run MR, a rebuild of run M in the project's own
-checkout whose cell counts and recorded figures equal run M's, since run
-M's build was not kept.
+{{SPEC_VERDICT_TEXT}}
 
-The run is described in the record Release 1.1 Area and Power Recovery,
-release 1.0's run L in Clean Sign-off Run L of Both Levels, and the mutant
-survivors in Mutant Survivors of the Testbench.
+The run is described in the record Release 1.2 Register Clock Gates, release
+1.1's run M in Release 1.1 Area and Power Recovery, release 1.0's run L in
+Clean Sign-off Run L of Both Levels, and the mutant survivors in Mutant
+Survivors of the Testbench.

@@ -54,6 +54,12 @@ port_group  M    sign-off    +81.4     0         +9.2    0         0    4,940   
 bulwark_fe  M    sign-off    +91.6     0         +6.7    0         0    7,084             release 1.1 record
 port_group  MR   release     +81.4     0         +9.2    0         0    4,940             release 1.1 record
 bulwark_fe  MR   release     +91.6     0         +6.7    0         0    7,084             release 1.1 record
+port_group  P    sign-off    \-        \-        \-      0         0    \-                release 1.2 record
+port_group  Q    sign-off    +130.3    0         +7.9    0         0    4,052             release 1.2 record
+bulwark_fe  Q    release     \-        \-        \-      0         \-   \-                release 1.2 record
+port_group  R    sign-off    +130.3    0         +7.9    0         0    4,052             release 1.2 record
+bulwark_fe  R    sign-off    +38.5     0         +8.7    0         0    6,978             release 1.2 record
+port_group  R    release     +130.3    0         +7.9    0         0    4,052             release 1.2 record
 ==========  ===  ==========  ========  ========  ======  ========  ===  ================  ======================
 
 Runs P1 and A to D of the partition used FIFO_DEPTH 12. The depth was then set
@@ -82,3 +88,13 @@ gives the trials and the run. Run MR is run M rebuilt by make in the
 project's checkout at commit 83ceb28 (flow and sources equal to e436844),
 with the same cell counts and recorded figures, on which the release runs
 of both levels ran; both failed the mutant item alone.
+Trial builds N1 to N3 and N of release 1.2 were built from the working tree
+into a build folder of their own; N passed the own checks and some sign-off
+items. Run P is one make signoff from a clean clone of commit 54464c4, whose
+partition failed the rtl item alone, so the top was not run. Run Q1, from
+commit 0b1f02e, stopped in make checks on the top's view check. Run Q, from
+commit 8c57a3a, passed at the partition; its top's whole run was killed by
+the kernel for memory beside the release runs, and its top's release run
+failed the rtl item. Run R is both levels built and signed off by one make signoff
+from a clean clone of commit 89618d2; the record Release 1.2 Register Clock
+Gates gives the trials and the runs.

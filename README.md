@@ -15,53 +15,93 @@ The routed top (left) shows the standard cells in grey, the SRAMs in black,
 the four partitions outlined in blue, the core_clk trunk in red from the pin
 at the notch's inner corner and the nine regional clock gates in yellow. The
 routed partition (right) shows its M4 and M5 wiring and its clock gate. Both
-pictures are drawn by `make pictures` from the final GDS of run M.
+pictures are drawn by `make pictures` from the final GDS of run R.
 
 ## Targets and results
 
-The table gives each target of the specification against run M, one
-`make signoff` from a clean clone of commit e436844 into an empty build
-folder (runs/release_1_1.rst), and the release runs on a rebuild of run M at
-commit 83ceb28 (flow and sources equal to e436844), whose layouts and
-recorded figures equal run M's.
+The table gives each target of the specification against run R, one
+`make signoff` from a clean clone of commit 89618d2 into an empty build
+folder, and the release runs on its build (runs/release_1_2.rst). The last
+column gives release 1.1's run M (commit e436844) for comparison.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Intake throughput (`FIGURE intake_gbps`) | >= 256 Gb/s | 256.00 | run M, testbench workload |
-| Lowest link throughput (`FIGURE link_gbps`) | >= 100 Gb/s | 100.00 | run M, testbench workload |
-| Intake to first descriptor | <= 9 cycles | 5 cycles | run M, own latency check |
-| Top cells (synthesized netlist) | <= 54,000 (1.5 x 36,000) | 35,884 | run M |
-| Partition cells (synthesized netlist) | <= 63,000 (1.5 x 42,000) | 21,694 | run M |
-| Slice cells after routing, taps and fill left out | <= 140,000 (release 1.1) | 148,789 (missed; 169,017 in release 1.0) | run M, own cell count |
-| Hold buffers over the slice | <= 4,446 (release 1.1) | 4,730 (missed; 17,786 in release 1.0) | run M, own cell count |
-| Top outline | <= 242,705 um2 | 242,704.5 um2 (550.800 x 440.640 um) | run M |
-| Partition outline | <= 8,427.5 um2 | 8,427.24 um2 (91.8 x 91.8 um) | run M |
-| SLVT share of cells | <= 28% | 1.4% of the slice at placement | run M, own SLVT check |
-| core_clk flops behind a regional gate | >= 90% | 98.8% | run M, own gating check |
-| Trunk: gate arrival after the pin | 200-260 ps (SS) | 234.4-254.0 ps | run M, trunk report |
-| Trunk: spread of the nine gates | <= 25 ps | 19.6 ps SS, 8.6 ps FF | run M, trunk report |
-| core_clk insertion delay, any sink | <= 600 ps | 471.1 ps SS, 296.6 ps FF | run M, trunk report |
-| core_clk skew across the slice | <= 100 ps | 71.0 ps SS, 56.8 ps FF | run M, trunk report |
-| pg_clk insertion per partition copy | <= 350 ps | 157.7-175.4 ps SS, 95.5-103.2 ps FF | run M, trunk report, flat |
-| pg_clk skew per partition copy | <= 80 ps | 6.7 ps SS, 6.6 ps FF | run M, trunk report, flat |
-| Partition setup / hold, both modes, SS TT FF | >= 0 ps | +81.4 / +9.2 ps | run M |
-| Top setup / hold, both modes, SS TT FF | >= 0 ps | +91.6 / +6.7 ps | run M |
-| Top slew and capacitance | within Liberty's limits | no pin over; worst slew 0.251 ns at SS (limit 0.32 ns), worst load 10.5 fF (limit 23.04 fF) | run M |
-| Flat timing, core_clk setup / hold | >= 0 ps | +100.5 / +22.8 ps SS, +241.3 / +7.4 ps FF | run M, own flat timing |
-| Views against their netlists | within 10 ps | 1.2 ps partition, 5.5 ps top, SS TT FF | run M, own view check |
-| Power at the workload, partition | below release 1.0 (10.08 mW) | 9.91 mW | run M |
-| Power at the workload, top | below release 1.0 (161.2 mW) | 160.7 mW | run M |
-| Static IR drop, partition | <= 0.5% | 0.166% (VSS), 0.160% (VDD) | run M |
-| Static IR drop, top | <= 2.5% | 1.906% (VSS), 1.768% (VDD) | run M |
-| Mutants, all benches, partition / top | >= 26 of 30, 14 of 20 control | 28 / 26 of 30, 20 / 20 control | run M |
-| Mutants, own testbench alone (release bar) | >= 26 of 30, 14 of 20 control | 22 / 23 of 30 (missed), 19 / 20 control | run M |
-| Lines and branches covered | >= 90% | 100% / 100% at both levels | run M |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (26 checks passed, lock not applicable in the clone) | run M |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, lock not applicable in the clone) | run M |
-| Release run, partition | SIGNOFF PASS | SIGNOFF FAIL, mutants alone: the own testbench catches 22 of 30, under 26 (27 other checks passed, lock included) | run M rebuilt, `--release` |
-| Release run, top | SIGNOFF PASS | SIGNOFF FAIL, mutants alone: the own testbench catches 23 of 30, under 26 (29 other checks passed, lock included) | run M rebuilt, `--release` |
+| Target | Limit | Release 1.2, run R | Run | Release 1.1, run M |
+|---|---|---|---|---|
+| Intake throughput (`FIGURE intake_gbps`) | >= 256 Gb/s | 256.00 | run R, testbench workload | 256.00 |
+| Lowest link throughput (`FIGURE link_gbps`) | >= 100 Gb/s | 100.00 | run R, testbench workload | 100.00 |
+| Intake to first descriptor | <= 9 cycles | 5 cycles | run R, own latency check | 5 cycles |
+| Top cells (synthesized netlist) | <= 54,000 (1.5 x 36,000) | 34,267 | run R | 35,884 |
+| Partition cells (synthesized netlist) | <= 63,000 (1.5 x 42,000) | 15,091 | run R | 21,694 |
+| Slice cells after routing, taps and fill left out | <= 130,000 (release 1.2) | 121,997 | run R, own cell count | 148,789 |
+| Hold buffers over the slice | <= 4,730 (release 1.2) | 6,624 (missed) | run R, own cell count | 4,730 |
+| Top outline | <= 242,705 um2 | 242,704.5 um2 (550.800 x 440.640 um) | run R | same |
+| Partition outline | <= 8,427.5 um2 | 8,427.24 um2 (91.8 x 91.8 um) | run R | same |
+| SLVT share of cells | <= 28% | 1.9% of the slice at placement | run R, own SLVT check | 1.4% |
+| core_clk flops behind a regional gate | >= 90% | 98.8% | run R, own gating check | 98.8% |
+| Trunk: gate arrival after the pin | 200-260 ps (SS) | 229.0-239.4 ps | run R, trunk report | 234.4-254.0 ps |
+| Trunk: spread of the nine gates | <= 25 ps | 10.4 ps SS, 6.0 ps FF | run R, trunk report | 19.6 ps SS, 8.6 ps FF |
+| core_clk insertion delay, any sink | <= 600 ps | 547.7 ps SS, 332.3 ps FF | run R, trunk report | 471.1 ps SS, 296.6 ps FF |
+| core_clk skew across the slice | <= 100 ps | 60.0 ps SS, 42.7 ps FF | run R, trunk report | 71.0 ps SS, 56.8 ps FF |
+| pg_clk insertion per partition copy | <= 350 ps | 125.4-147.3 ps SS, 81.3-91.5 ps FF | run R, trunk report, flat | 157.7-175.4 ps SS |
+| pg_clk skew per partition copy | <= 80 ps | 4.5 ps SS, 4.8 ps FF | run R, trunk report, flat | 6.7 ps SS, 6.6 ps FF |
+| Partition setup / hold, both modes, SS TT FF | >= 0 ps | +130.3 / +7.9 ps | run R | +81.4 / +9.2 ps |
+| Top setup / hold, both modes, SS TT FF | >= 0 ps | +38.5 / +8.7 ps | run R | +91.6 / +6.7 ps |
+| Inferred gates' enable setup / hold, both modes, SS TT FF | >= 0 ps | +170.2 / +77.2 ps partition, +383.5 / +70.5 ps top | run R, sign-off timing tables | no inferred gates |
+| Top slew and capacitance | within Liberty's limits | no pin over; worst slew 0.266 ns at SS (limit 0.32 ns), worst load 11.2 fF (limit 23.04 fF) | run R | no pin over |
+| Flat timing, core_clk setup / hold | >= 0 ps | +51.5 / +27.5 ps SS, +225.1 / +2.9 ps FF | run R, own flat timing | +100.5 / +22.8 ps SS, +241.3 / +7.4 ps FF |
+| Views against their netlists | within 10 ps | 0.97 ps partition, 1.42 ps top, SS TT FF | run R, own view check | 1.2 ps, 5.5 ps |
+| Power at the workload, partition | <= 8.0 mW (release 1.2) | 5.17 mW | run R | 9.91 mW |
+| Power at the workload, top | < 160.7 mW (release 1.2) | 140.9 mW | run R | 160.7 mW |
+| Power at idle, partition | below release 1.1 | 1.332 mW (missed) | run R, own idle power check | 1.297 mW (run M rebuilt) |
+| Power at idle, top, four partitions included | below release 1.1 | 11.094 mW (missed) | run R, own idle power check | 10.988 mW (run M rebuilt) |
+| Static IR drop, partition | <= 0.5% | 0.151% (VSS), 0.134% (VDD) | run R | 0.166% (VSS), 0.160% (VDD) |
+| Static IR drop, top | <= 2.5% | 1.906% (VSS), 1.641% (VDD) | run R | 1.906% (VSS), 1.768% (VDD) |
+| Mutants, all benches, partition / top | >= 26 of 30, 14 of 20 control | 28 / 26 of 30, 20 / 20 control | run R | 28 / 26 of 30, 20 / 20 control |
+| Mutants, own testbench alone (release bar) | >= 26 of 30, 14 of 20 control | 22 / 23 of 30 (missed), 19 / 20 control | run R, release runs | 22 / 23 of 30 (missed), 19 / 20 control |
+| Lines and branches covered | >= 90% | 100% / 100% at both levels | run R | 100% / 100% |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (26 checks passed, lock not applicable in the clone) | run R | SIGNOFF PASS (26 checks) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, lock not applicable in the clone) | run R | SIGNOFF PASS (28 checks) |
+| Release run, partition | SIGNOFF PASS | SIGNOFF FAIL, mutants alone: the own testbench catches 22 of 30, under 26 (26 other checks passed, lock not applicable in the clone) | run R's build, `--release` | SIGNOFF FAIL, mutants alone |
+| Release run, top | SIGNOFF PASS | {{TOP_RELEASE}} | run R's build, `--release` | SIGNOFF FAIL, mutants alone |
 
 ## Release notes
+
+### Release 1.2
+
+Release 1.2 gates the registers below the nine regional gates at their
+clock, with the RTL, the testbench and the outlines of release 1.1. Its
+figures come from run R at commit 89618d2, and the commits after it change
+only documents and records. The changes are the following.
+
+- Synthesis infers a clock gate (ICGx1) for every group of four or more
+  flops on one load enable and one clock, 33 a partition and 30 at the top
+  over 26,210 of the slice's 38,580 flops, and writes hints that both
+  equivalence jobs read, so the gates are proved as enables. The width of
+  four is derived in the specification, section 7.4, which also lists the
+  registers that keep their multiplexers and why.
+- Every inferred gate's test pin takes scan_en.
+- The clock-tree stage splits each region with inferred gates into a branch
+  for the gates and one for the other sinks, gives each gate a feed buffer,
+  builds every gated net and pads each branch to the region's latest.
+- The route stage repairs hold once more after the trunk's gate pads, and
+  the top puts a buffer at each data input whose nearest load lies over 20
+  um from its pin, which keeps its timing view within 1.3 ps of its netlist.
+- Both levels keep the polarity of the registers for which the sign-off
+  command's RTL check found no partner once inverted with the new netlists:
+  the partition's FIFO write pointers, scheduler counts and entry link, and
+  the top's allocator, copy-count, split-control and lookup registers.
+- `make checks` measures power at idle and power at the workload by cell
+  class at both levels, and counts the inferred gates as a class.
+
+Against release 1.1 (run M), run R holds 121,997 cells over the slice after
+routing instead of 148,789, and a partition's synthesized netlist 15,447
+cells instead of 22,046. Power at the workload is 5.17 mW
+per partition (9.91 mW) and 140.9 mW at the top (160.7 mW). Setup slack is
++130.3 ps at the partition (+81.4) and +38.5 ps at the top (+91.6), and hold
+slack +7.9 ps (+9.2) and +8.7 ps (+6.7). The nine gates lie between 229.0
+and 239.4 ps, within 10.4 ps of each other (19.6 ps). Both levels pass the
+whole sign-off. The partition's release run fails the mutant item alone, as
+in releases 1.0 and 1.1. {{TOP_REL_SUMMARY}} The hold-buffer cap and a lower
+power at idle are missed (below).
 
 ### Release 1.1
 
@@ -101,7 +141,8 @@ run L). Both levels pass the whole sign-off. Their release runs, on a
 rebuild of run M, fail the mutant item alone, as in release 1.0. The cell,
 hold-buffer and inverter aims of the release are missed (below).
 
-Open items of release 1.1 are listed under "What is open" below.
+The open items of release 1.1 that release 1.2 still has are listed under
+"What is open" below.
 
 ### Release 1.0
 
@@ -121,50 +162,61 @@ testbench, under 26).
 Closed: the specification, the interface and the review table (doc/), the
 full RTL of both levels (frozen), the self-checking testbench with its
 reference model (eleven runs, all passing, 100% of lines and branches) and
-the gate monitor, both levels through synthesis, floorplan, power grid,
-scan, placement, clock trees, routing and GDS, the timing views and LEF
-abstracts of both levels with the hand-off folders, the project's own checks
-(latency, SLVT and gating shares, scan shift, four-state reset, trunk report
-with pg_clk per partition copy, flat timing, floorplan, views against
-netlists, abstracts against GDS, cell counts by class), each seen to fail on
-a bad input, and the whole sign-off of both levels from one clean checkout
-(run M: SIGNOFF PASS at the partition and at the top).
+the gate monitor, both levels through synthesis with inferred clock gates,
+floorplan, power grid, scan, placement, clock trees, routing and GDS, the
+timing views and LEF abstracts of both levels with the hand-off folders,
+the project's own checks (latency, SLVT and gating shares, scan shift,
+four-state reset, trunk report with pg_clk per partition copy, flat timing,
+floorplan, views against netlists, abstracts against GDS, cell counts by
+class, power by class at the workload, power at idle), each seen to fail on
+a bad input, and the whole sign-off of both levels from one clean checkout (run R: SIGNOFF PASS at the partition and at the top).
 
 What is open:
 
-- **Cell count.** The slice holds 148,789 cells after routing, against the
-  140,000 that release 1.1 aims at (169,017 in release 1.0), after three
-  trial layouts and run M. What limits it is the design's own cells (38,580
-  flops and 83,843 other synthesized cells) and the buffers that the kit's
-  limits need on the top's 256-bit buses around the notch (7,150 after
-  placement). Hold buffers stand at 4,730 against an aim of 4,446. More than
-  half of them (2,557) lie on paths from input ports, whose budgets start at
-  the port registers' mean clock arrival (runs/release_1_1.rst, sections 4
-  and 5).
-- **Inverters after flops.** 1,525 of the 11,403 go (13%), against an aim of
-  90%. The sign-off command's RTL check finds no partner for most registers
-  once they are stored inverted, and most remaining inverters also feed the
-  register's own enable multiplexer (tools/README.rst, section 4.1).
-- **Trunk balance.** The nine gates lie within 19.6 ps of each other at SS,
-  inside 25 ps but not near run J's 9 ps. The route stage pads a gate only by
-  whole delay buffers of about 18 ps.
+- **Hold buffers.** The slice holds 6,624 hold buffers against the cap of
+  4,730 (759 a partition and 3,588 at the top). 2,745 of them delay inputs
+  whose minimum delay is zero from the port registers' mean clock arrival
+  (the partition's beat and prefetch registers, the top's intake port
+  register), 1,063 the top's intake pipeline, which crosses between clock
+  trees, and 740 the SRAMs' write-data pins, whose typical-only views ask
+  for about 50 ps of hold. The count moved by over a thousand between
+  layouts that differed in little else (5,107 in run P, 6,161 in run Q).
+  Keeping the prefetch registers' multiplexers took 80 a partition off in a
+  trial, not enough for the cap (runs/release_1_2.rst, section 4).
+- **Power at idle.** 1.332 mW per partition and 11.094 mW at the top, above
+  release 1.1's 1.297 and 10.988 mW. At idle the regional gates already stop
+  every gated flop, so the inferred gates behind them save nothing, and
+  their feed buffers and balance pads add to the trees that stay clocked.
+  The pg_clk side of each partition (0.886 mW of flop power at idle) has no
+  gate: its transmit words keep their multiplexers because their input lies
+  on the crossing's max-delay exception.
+- **Trunk balance.** The nine gates lie within 10.4 ps of each other at SS
+  (6.0 ps at FF), near run J's 9 ps. The route stage still pads a gate only
+  by whole delay buffers of about 18 ps, so a later layout can land anywhere
+  up to that step (21.2 ps in run Q).
+- **Registers left ungated.** The top's descriptor queue read registers (296
+  flops) keep their multiplexers, and no cause was traced.
+- **Inverters after flops.** 7,780 inverters still take a flop's output over
+  the slice, against an aim of removing 90% of release 1.0's 11,403. Most
+  feed other logic as well, and the sign-off command's RTL check finds no
+  partner for many registers once stored inverted.
 - **Release bars of the mutant check.** The design's own testbench alone
   catches 22 of 30 mutants at the partition and 23 of 30 at the top, under
-  26, as in release 1.0. Every survivor was read and rebuilt
-  (runs/mutant_survivors.rst), and each stands as a project row
-  (`own_bench:*`) in signoff/pending. The gate monitor, an extra testbench
-  that a release does not count, catches the gate-open ones. At the top the
-  command's proofs of those survivors end at a 20 s CPU limit that the
-  configuration's `patience` does not raise, which the `tool:` row
-  `bulwark_fe:mutants:all` records. The row was tried again with sign-off
-  command 1.6d, and the limit was still 20 s at a patience of 10.
-- **Release runs.** Both release runs fail the mutant item alone: the
-  design's own testbench catches 22 of 30 at the partition and 23 of 30 at
-  the top, under 26. Every other check passed, 27 at the partition and 29
-  at the top, the lock among them. Run M's own build was not kept, so the
-  release runs were made on a rebuild of run M in the project's checkout,
-  at commit 83ceb28, whose cell counts by class and 18 recorded figures per
-  level equal run M's (runs/release_1_1.rst, section 1).
+  26, as in releases 1.0 and 1.1, with the same survivors. Every survivor
+  was read and rebuilt (runs/mutant_survivors.rst), and each stands as a
+  project row (`own_bench:*`) in signoff/pending. The gate monitor, an extra
+  testbench that a release does not count, catches the gate-open ones. At
+  the top the command's proofs of those survivors end at a 20 s CPU limit
+  that the configuration's `patience` does not raise, which the `tool:` row
+  `bulwark_fe:mutants:all` records; the whole run, in which every bench
+  counts, does not reach that row's fault.
+- **Equivalence of the top's placed netlist.** The project's own job proves
+  the top's synthesized netlist (exit 0), but on the placed netlist, whose
+  registers are partly stored inverted, it ends without a verdict (exit 2,
+  323 registers without a partner); with the resets named it had not ended
+  after 30 minutes and was stopped. The sign-off command's equiv and rtl
+  items cover the top's final netlist. The partition's placed netlist
+  passes (exit 0).
 - **DRC is sampled.** The deck runs on a sample of the partition's and the
   top's windows per run, as in release 1.0.
 - **The static drop** is checked by the sign-off command alone. The project
@@ -172,10 +224,10 @@ What is open:
   check.
 - **SRAM figures** rest on the kit's typical-only SRAM views, so every slack
   into or out of an SRAM at SS and FF is an estimate.
-- **Lock in the clean clone.** The sign-off runs of run M found no lock
-  folder beside their clone and did not apply the lock check. In the
-  project's own checkout it passed at both levels, in the partition's whole
-  run and in both release runs on run M's rebuild.
+- **Lock in the clean clone.** The sign-off runs of run R found no lock folder
+  beside their clone and did not apply the lock check. In the project's own
+  checkout `signoff run --only lock` passed at both levels, with the
+  testbench and limits of run R's commit.
 
 ## RTL freeze
 
@@ -193,13 +245,14 @@ y > 220.5 um), and the partition is 91.8 x 91.8 um at `FIFO_DEPTH` 11.
 | `make ci` | the test command: lock, design, testbench and mutants at both levels, the partition through global placement, equivalence of its placed netlist, early sign-off of both levels, and the floorplan check with its bad inputs |
 | `make` | both levels to GDS with their views: netlist, DEF, SPEF, LEF, Liberty per corner and SDC, the trunk report, flat timing and pictures |
 | `make handoff` | the hand-off folder of each level in build/handoff, with a manifest |
-| `make checks` | the project's own checks on the current layouts, the view check and the cell count by class among them |
+| `make checks` | the project's own checks on the current layouts, the view check, the cell count by class and power at idle among them |
 | `make check-abstract` | each LEF read back and compared with its GDS |
 | `make signoff` | every level through the flow, the own checks and the whole sign-off (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make release` | the release runs of both levels on the same build |
 | `make bench`, `make early` | the testbench, and constraints before routing, through the sign-off command into build/bench and build/early |
 | `make trunk-doc` | doc/trunk_report.rst from the trunk reports (`TRUNK_RUN` names the run) |
 | `make hold-margin` | after `make signoff`, each level's hold estimates against the sign-off extraction at FF |
+| `make check-power-classes` | after `make signoff`, each level's power at the workload by cell class from the sign-off's per-instance power |
 
 Build products go to `build/`, which should be a link to a folder outside the
 checkout. Stages are redone when the content of their inputs changes.
