@@ -1038,10 +1038,19 @@ runs are listed in the following table.
 ==========================  ===========================================
 Run                         Verdict
 ==========================  ===========================================
-{{SPEC_VERDICTS}}
+Partition, whole run        SIGNOFF PASS, 26 checks passed
+Top, whole run              SIGNOFF PASS, 28 checks passed
+Partition, release run      SIGNOFF FAIL on the mutant check alone, whose
+                            release bar the design's own testbench misses
+                            (22 of 30 against 26); 26 checks passed
+Top, release run            no verdict recorded (not ended)
 ==========================  ===========================================
 
-{{SPEC_VERDICT_TEXT}}
+The release runs ran on run R's build. The top's release run was started
+after the top's whole run, because the two together had run the machine out
+of memory in an earlier start, and it had not ended when this section was
+written. The lock check does not apply in a clone; in the project's own
+checkout it passed at both levels.
 
 The run is described in the record Release 1.2 Register Clock Gates, release
 1.1's run M in Release 1.1 Area and Power Recovery, release 1.0's run L in

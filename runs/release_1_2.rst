@@ -17,7 +17,9 @@ testbench and the outlines are those of release 1.1.
 
 Run R is one ``make signoff`` from a fresh clone of commit 89618d2 into an
 empty build folder, with ``--record`` at both levels. The partition's release run ran on its build beside the top's whole run,
-started by hand with the command that ``make release`` gives. {{TOP_REL_HOW}}
+started by hand with the command that ``make release`` gives. The top's release run was started the same way
+once the top's whole run had ended, because in run Q the two together ran
+the machine out of memory.
 
 Four trial builds and three starts of the release run came before run R,
 each stopped at a fault that the next one mends.
@@ -273,7 +275,8 @@ following.
 The partition's release run fails the mutant item alone: the design's own
 testbench catches 22 of 30 (survivors 0, 7, 8, 12, 13, 21, 27 and 29, and
 control survivor 90), the same survivors as in release 1.1, each with its
-row in signoff/pending. {{TOP_REL_RESULT}}
+row in signoff/pending. The top's release run had not ended when this
+record was written, and no verdict of it is recorded.
 
 The lock check found no lock folder beside the clone and was not applied.
 In the project's own checkout ``signoff run --only lock`` passed at both
@@ -284,7 +287,8 @@ levels. ``--record`` wrote the figures of both levels to runs/signoff.csv.
 
 - Hold buffers, 6,624 over the slice, exceed the cap of 4,730 (section 4).
 - Power at idle is higher than release 1.1's at both levels (section 5).
-- {{TOP_REL_NOTMET}}
+- The top's release run of release 1.2 has no verdict: it was started
+  after the top's whole run and had not ended when this record was written.
 - The design's own testbench misses the mutant release bar at both levels
   (22 and 23 of 30 against 26), as in releases 1.0 and 1.1.
 - The top's descriptor queue read registers (296 flops) keep their

@@ -61,7 +61,7 @@ column gives release 1.1's run M (commit e436844) for comparison.
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (26 checks passed, lock not applicable in the clone) | run R | SIGNOFF PASS (26 checks) |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, lock not applicable in the clone) | run R | SIGNOFF PASS (28 checks) |
 | Release run, partition | SIGNOFF PASS | SIGNOFF FAIL, mutants alone: the own testbench catches 22 of 30, under 26 (26 other checks passed, lock not applicable in the clone) | run R's build, `--release` | SIGNOFF FAIL, mutants alone |
-| Release run, top | SIGNOFF PASS | {{TOP_RELEASE}} | run R's build, `--release` | SIGNOFF FAIL, mutants alone |
+| Release run, top | SIGNOFF PASS | not made: started on run R's build after its whole run and not ended when these figures were written | run R's build, `--release` | SIGNOFF FAIL, mutants alone |
 
 ## Release notes
 
@@ -100,7 +100,7 @@ per partition (9.91 mW) and 140.9 mW at the top (160.7 mW). Setup slack is
 slack +7.9 ps (+9.2) and +8.7 ps (+6.7). The nine gates lie between 229.0
 and 239.4 ps, within 10.4 ps of each other (19.6 ps). Both levels pass the
 whole sign-off. The partition's release run fails the mutant item alone, as
-in releases 1.0 and 1.1. {{TOP_REL_SUMMARY}} The hold-buffer cap and a lower
+in releases 1.0 and 1.1. The top's release run was started after the top's whole run and had not ended when these notes were written. The hold-buffer cap and a lower
 power at idle are missed (below).
 
 ### Release 1.1
