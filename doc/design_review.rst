@@ -140,12 +140,8 @@ C2   Every gated net needs a tree, but the   serious   Every inferred gate's out
      clock of ten registers or fewer may be            gated net of ten flops or fewer gets    levels, and the stage's count
      left with no buffer, which the                    a buffer after the tree.                of small gated nets given a
      sign-off's clocks check fails.                                                            buffer (none was needed)
-C3   The top's equivalence job cannot read   minor     Both equivalence jobs take library      the partition's job on its
-     the synthesis hints, so nothing lets a            clock gates as enables in their         placed netlist (exit 0, make
-     gate stand for the multiplexer of the             settings, and the partition's job also  ci) and the top's on its
-     RTL.                                              reads the hints.                        synthesized netlist (exit 0);
-                                                                                               on the top's placed netlist
-                                                                                               the job ends without a verdict
-                                                                                               (exit 2), and the sign-off's
-                                                                                               equiv and rtl items cover it
+C3   The top's equivalence job cannot read   minor     Both equivalence jobs take library      the equivalence job of both
+     the synthesis hints, so nothing lets a            clock gates as enables in their         levels on run R's placed
+     gate stand for the multiplexer of the             settings, and the partition's job also  netlists, exit 0
+     RTL.                                              reads the hints.
 ===  ======================================  ========  ======================================  ==============================

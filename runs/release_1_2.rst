@@ -282,6 +282,12 @@ The lock check found no lock folder beside the clone and was not applied.
 In the project's own checkout ``signoff run --only lock`` passed at both
 levels. ``--record`` wrote the figures of both levels to runs/signoff.csv.
 
+The project's equivalence job proves the placed netlist of each level of
+run R against the RTL, with the inferred gates taken as enables (``make
+equivalence-LEVEL NETLIST=build/LEVEL/3_place.v``, exit 0 at both levels).
+On run Q's top, before the top's polarity fix, the same job ended without a
+verdict (exit 2, 323 registers without a partner).
+
 9 Not met or not checked
 ========================
 
@@ -295,11 +301,6 @@ levels. ``--record`` wrote the figures of both levels to runs/signoff.csv.
   multiplexers, and synthesis gives no reason that was traced. The link
   side's transmit words (512 flops a partition) keep theirs because their
   input lies on the crossing's max-delay path.
-- The project's equivalence job proves the top's synthesized netlist (exit
-  0) but ends without a verdict on its placed netlist (exit 2, 323
-  registers without a partner); with the resets named it had not ended
-  after 30 minutes and was stopped. The sign-off's equiv and rtl items pass
-  on the top's final netlist.
 - The route stage pads the trunk's gates only by whole delay buffers, so the
   gates' spread moves with the layout (10.4 ps in run R, 21.2 ps in run Q).
 - The sign-off runs ran in a clean clone, where the lock check does not

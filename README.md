@@ -67,9 +67,10 @@ column gives release 1.1's run M (commit e436844) for comparison.
 
 ### Release 1.2
 
-Release 1.2 gates the registers below the nine regional gates at their
-clock, with the RTL, the testbench and the outlines of release 1.1. Its
-figures come from run R at commit 89618d2, and the commits after it change
+Release 1.2 is commit 89618d2, and it can be rebuilt from that checkout
+with `make signoff`. It gates the registers below the nine regional gates at
+their clock, with the RTL, the testbench and the outlines of release 1.1.
+Its figures come from run R at that commit, and the commits after it change
 only documents and records. The changes are the following.
 
 - Synthesis infers a clock gate (ICGx1) for every group of four or more
@@ -84,7 +85,7 @@ only documents and records. The changes are the following.
   builds every gated net and pads each branch to the region's latest.
 - The route stage repairs hold once more after the trunk's gate pads, and
   the top puts a buffer at each data input whose nearest load lies over 20
-  um from its pin, which keeps its timing view within 1.3 ps of its netlist.
+  um from its pin, which keeps its timing view within 1.4 ps of its netlist.
 - Both levels keep the polarity of the registers for which the sign-off
   command's RTL check found no partner once inverted with the new netlists:
   the partition's FIFO write pointers, scheduler counts and entry link, and
@@ -94,14 +95,16 @@ only documents and records. The changes are the following.
 
 Against release 1.1 (run M), run R holds 121,997 cells over the slice after
 routing instead of 148,789, and a partition's synthesized netlist 15,447
-cells instead of 22,046. Power at the workload is 5.17 mW
-per partition (9.91 mW) and 140.9 mW at the top (160.7 mW). Setup slack is
-+130.3 ps at the partition (+81.4) and +38.5 ps at the top (+91.6), and hold
-slack +7.9 ps (+9.2) and +8.7 ps (+6.7). The nine gates lie between 229.0
-and 239.4 ps, within 10.4 ps of each other (19.6 ps). Both levels pass the
-whole sign-off. The partition's release run fails the mutant item alone, as
-in releases 1.0 and 1.1. The top's release run was started after the top's whole run and had not ended when these notes were written. The hold-buffer cap and a lower
-power at idle are missed (below).
+cells instead of 22,046. The standard-cell area is 4,052.3 um2 per partition
+(4,939.9) and 6,978.2 um2 at the top (7,084.3). Power at the workload is
+5.17 mW per partition (9.91 mW) and 140.9 mW at the top (160.7 mW). Setup
+slack is +130.3 ps at the partition (+81.4) and +38.5 ps at the top (+91.6),
+and hold slack +7.9 ps (+9.2) and +8.7 ps (+6.7). The nine gates lie between
+229.0 and 239.4 ps, within 10.4 ps of each other (19.6 ps). Both levels pass
+the whole sign-off. The partition's release run fails the mutant item alone,
+as in releases 1.0 and 1.1. The top's release run was started after the
+top's whole run and had not ended when these notes were written. The
+hold-buffer cap and a lower power at idle are missed (below).
 
 ### Release 1.1
 
@@ -196,10 +199,14 @@ What is open:
   up to that step (21.2 ps in run Q).
 - **Registers left ungated.** The top's descriptor queue read registers (296
   flops) keep their multiplexers, and no cause was traced.
-- **Inverters after flops.** 7,780 inverters still take a flop's output over
+- **Inverters after flops.** 7,736 inverters still take a flop's output over
   the slice, against an aim of removing 90% of release 1.0's 11,403. Most
   feed other logic as well, and the sign-off command's RTL check finds no
   partner for many registers once stored inverted.
+- **Top's release run.** The top's release run on run R's build was started
+  after the top's whole run, because the two together ran the machine out
+  of memory in run Q, and it had not ended when these notes were written.
+  Release 1.2 therefore has no verdict of the top's release run.
 - **Release bars of the mutant check.** The design's own testbench alone
   catches 22 of 30 mutants at the partition and 23 of 30 at the top, under
   26, as in releases 1.0 and 1.1, with the same survivors. Every survivor
@@ -210,13 +217,6 @@ What is open:
   that the configuration's `patience` does not raise, which the `tool:` row
   `bulwark_fe:mutants:all` records; the whole run, in which every bench
   counts, does not reach that row's fault.
-- **Equivalence of the top's placed netlist.** The project's own job proves
-  the top's synthesized netlist (exit 0), but on the placed netlist, whose
-  registers are partly stored inverted, it ends without a verdict (exit 2,
-  323 registers without a partner); with the resets named it had not ended
-  after 30 minutes and was stopped. The sign-off command's equiv and rtl
-  items cover the top's final netlist. The partition's placed netlist
-  passes (exit 0).
 - **DRC is sampled.** The deck runs on a sample of the partition's and the
   top's windows per run, as in release 1.0.
 - **The static drop** is checked by the sign-off command alone. The project
