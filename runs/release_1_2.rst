@@ -16,10 +16,11 @@ enable at its clock (Bulwark-FE Specification, section 7.4). The RTL, the
 testbench and the outlines are those of release 1.1.
 
 Run R is one ``make signoff`` from a fresh clone of commit 89618d2 into an
-empty build folder, with ``--record`` at both levels. The partition's release run ran on its build beside the top's whole run,
-started by hand with the command that ``make release`` gives. The top's release run was started the same way
-once the top's whole run had ended, because in run Q the two together ran
-the machine out of memory.
+empty build folder, with ``--record`` at both levels. The partition's
+release run ran on its build beside the top's whole run, started by hand
+with the command that ``make release`` gives. The top's release run was
+started the same way once the top's whole run had ended, because in run Q
+the two together ran the machine out of memory.
 
 Four trial builds and three starts of the release run came before run R,
 each stopped at a fault that the next one mends.
