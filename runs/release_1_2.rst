@@ -277,7 +277,15 @@ The partition's release run fails the mutant item alone: the design's own
 testbench catches 22 of 30 (survivors 0, 7, 8, 12, 13, 21, 27 and 29, and
 control survivor 90), the same survivors as in release 1.1, each with its
 row in signoff/pending. The top's release run had not ended when this
-record was written, and no verdict of it is recorded.
+record was written, and no verdict of it is recorded. Up to then it had
+passed every item that it finished (size, structure, design, equiv, bench,
+coverage, gatesim, rtl, grid, lvs, drc, crossings, power, electrical,
+parasitics, slack, corners and placement) except the mutant
+item, where the own testbench caught 23 of 30 with release 1.1's survivors
+(1, 4, 12, 16, 18, 24 and 31), and the proofs of the gate-open survivors 1,
+12 and 16 again ended at their 20 s CPU limit with empty logs, which the
+``tool:`` row ``bulwark_fe:mutants:all`` records. Its routing item was still
+running.
 
 The lock check found no lock folder beside the clone and was not applied.
 In the project's own checkout ``signoff run --only lock`` passed at both

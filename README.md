@@ -206,7 +206,10 @@ What is open:
 - **Top's release run.** The top's release run on run R's build was started
   after the top's whole run, because the two together ran the machine out
   of memory in run Q, and it had not ended when these notes were written.
-  Release 1.2 therefore has no verdict of the top's release run.
+  Release 1.2 therefore has no verdict of the top's release run. Up to then
+  it had failed only the mutant item (23 of 30 by the own testbench, the
+  same survivors as in release 1.1), and its routing item was still
+  running.
 - **Release bars of the mutant check.** The design's own testbench alone
   catches 22 of 30 mutants at the partition and 23 of 30 at the top, under
   26, as in releases 1.0 and 1.1, with the same survivors. Every survivor
