@@ -1018,6 +1018,43 @@ module bulwark_fe_tb;
       send(late_group);
     end
     drain("idle core reset");
+
+    // Core reset of four cycles, 4 ns after the master has seen the
+    // acknowledge of a group write and dropped its request. The write is
+    // done and must not be carried out again after the reset.
+    note("core reset after an acknowledged group write");
+    core_wait(50);
+    late_value   = random_bitmap() | 64'h1;
+    release_time = FOREVER;
+    register_write(16'(2 * late_group), late_value[31:0]);
+    entry = model.group_write(late_group, late_value, $realtime, FOREVER);
+    fork
+      register_write(16'(2 * late_group + 1), late_value[63:32]);
+      begin
+        while (!mgmt_ack) begin
+          @(posedge mgmt_clk);
+        end
+        @(negedge mgmt_clk);
+        #(4.0 * period_ns);
+        core_rst_n = 0;
+        model.core_reset($realtime);
+        core_wait(4);
+        #(0.5 * period_ns);
+        release_time = $realtime;
+        core_rst_n   = 1;
+        core_release_check("core reset after an acknowledge");
+        for (int p = 0; p < 4; p++) begin
+          link_release_check(p, 1, core_cycles, 0, 0, "core reset after an acknowledge");
+        end
+      end
+    join
+    entry.certain = u_master.ack_time;
+    wait_until_ready("core reset after an acknowledge");
+    group_check(late_group);
+    for (int k = 0; k < 16; k++) begin
+      send(late_group);
+    end
+    drain("core reset after an acknowledge");
     check_counters("reset_core");
     check_status_idle("reset_core");
     check_reach_registers("reset_core");

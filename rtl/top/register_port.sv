@@ -52,6 +52,9 @@ module register_port (
   logic        done_synchronized;
   logic [31:0] core_read_data_q;
 
+  // The request level falls in the edge that raises the acknowledge, so
+  // that no request level is high once its access is acknowledged: a core
+  // reset after the acknowledge cannot carry the access out again.
   always_ff @(posedge mgmt_clock) begin
     if (mgmt_reset) begin
       port_state_q <= PORT_IDLE;
@@ -69,13 +72,13 @@ module register_port (
         end
         PORT_WAIT: begin
           if (done_synchronized) begin
+            request_q    <= 1'b0;
             ack_q        <= 1'b1;
             port_state_q <= PORT_ACK;
           end
         end
         PORT_ACK: begin
           if (!req_q) begin
-            request_q    <= 1'b0;
             port_state_q <= PORT_RELEASE;
           end
         end
