@@ -804,9 +804,11 @@ and hold buffers (run D). At depth 11 the outline is planned to shrink
 slightly.
 
 From release 1.2 the partition's core is frozen at the 89.64 x 89.64 um
-(die 91.8 x 91.8 um) that release 1.1's netlist gave. The inferred clock gates
-take out the load-enable multiplexers, so the partition is placed at about 48%
-and the floorplan check accepts 40% to 63%.
+(die 91.8 x 91.8 um) that release 1.1's netlist gave, because the outline is
+fixed at RTL freeze. The inferred clock gates take out the load-enable
+multiplexers, so the partition is placed at 48.0%, which misses the target of
+58% +/- 5. The floorplan check holds placement to that target and passes the
+miss only while the open items list it with the measured figure.
 
 The box follows from the stack of regions along each leg. The following table
 gives the first estimate, made with the planned 87 um partition.

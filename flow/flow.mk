@@ -113,6 +113,7 @@ place-bulwark_fe:     $(TOP)/3_place.odb
 # ----------------------------------------------------------------------------
 .PHONY: check-floorplan check-floorplan-port_group check-floorplan-bulwark_fe check-floorplan-cases
 check-floorplan: check-floorplan-port_group check-floorplan-bulwark_fe check-floorplan-cases
+checks: check-floorplan
 
 check-floorplan-port_group: $(PG)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(PG)/3_place.def --flow $(FLOW_DIR)
@@ -130,8 +131,9 @@ check-floorplan-cases:
 	@for case in $(FLOORPLAN_CASES); do \
 	  flow=$(FLOW_DIR); test -d $$case/flow && flow=$$case/flow; \
 	  lef=; test -f $$case/port_group.lef && lef="--lef $$case/port_group.lef"; \
+	  pending=/dev/null; test -f $$case/pending && pending=$$case/pending; \
 	  log=$(BUILD)/floorplan_cases/$$(basename $$case).log; \
-	  if $(PYTHON) scripts/check_floorplan.py --def $$case/layout.def --flow $$flow $$lef > $$log 2>&1; then \
+	  if $(PYTHON) scripts/check_floorplan.py --def $$case/layout.def --flow $$flow $$lef --pending $$pending > $$log 2>&1; then \
 	    echo "$$case: passed, but must fail"; exit 1; \
 	  fi; \
 	  grep -q "^FAIL  $$(cat $$case/expect) " $$log \

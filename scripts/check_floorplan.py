@@ -15,12 +15,12 @@ TOP = "bulwark_fe"
 TARGET_UTILIZATION = 58.0
 UTILIZATION_TOLERANCE = 5.0
 
-# The partition's outline is frozen at the size that the planned utilization
-# gave release 1.1's netlist, so a smaller netlist leaves the core less full.
-# Placement must stay under the plan's upper bound, and a core under 40% full
-# is taken for a wrong outline.
-UTILIZATION_LEAST = 40.0
-FROZEN_CORE_UM2 = 89.64 * 89.64
+# The partition's outline is fixed at RTL freeze. A placed utilization
+# outside the target is a miss unless signoff/pending lists it under this
+# key, with the measured figure.
+UTILIZATION_KEY = "own_floorplan:port_group:utilization"
+FROZEN_CORE_SIDE = 89.64
+FROZEN_CORE_UM2 = FROZEN_CORE_SIDE * FROZEN_CORE_SIDE
 CHANNEL_MAX = 12.0
 CHAIN_MAX = 1000
 HALO_MIN = 1.0
@@ -183,13 +183,37 @@ def layer_number(name):
 # Report
 # ----------------------------------------------------------------------------
 class Report:
-    def __init__(self):
+    def __init__(self, pending):
         self.misses = 0
+        self.pending = pending
 
     def check(self, name, passed, detail):
         print(f"{'PASS' if passed else 'FAIL'}  {name:<24} {detail}")
         if not passed:
             self.misses += 1
+
+    # A listed miss stays open only while its row names the measured figure,
+    # and a row under which nothing fails is itself a miss.
+    def listed(self, name, passed, detail, key, figure):
+        row = self.pending.get(key)
+        if passed:
+            self.check(name, row is None, detail if row is None else f"{detail}; remove the row {key}")
+        elif row is None:
+            self.check(name, False, f"{detail}; no row {key}")
+        elif figure not in row:
+            self.check(name, False, f"{detail}; the row {key} does not give {figure}")
+        else:
+            print(f"OPEN  {name:<24} {detail}; listed as {key}")
+
+
+def read_pending(path):
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#"):
+                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
 
 
 # ----------------------------------------------------------------------------
@@ -216,10 +240,9 @@ def check_settings(report, level, flow_dir):
                  f"chain_max {chain_max}, limit {CHAIN_MAX}")
 
     if level == PARTITION:
-        utilization = read_setting(floorplan, r"^\s*set\s+utilization\s+([\d.]+)")
-        report.check("utilization setting",
-                     utilization is not None and abs(float(utilization) * 100 - TARGET_UTILIZATION) < 0.5,
-                     f"utilization {utilization}, wanted {TARGET_UTILIZATION / 100:.2f}")
+        side = read_setting(floorplan, r"^\s*set\s+core_side\s+([\d.]+)")
+        report.check("outline setting", side is not None and abs(float(side) - FROZEN_CORE_SIDE) < 0.001,
+                     f"core_side {side} um, frozen {FROZEN_CORE_SIDE} um")
     else:
         channel = read_setting(floorplan, r"^\s*set\s+channel\s+([\d.]+)")
         report.check("channel setting", channel is not None and float(channel) <= CHANNEL_MAX,
@@ -250,9 +273,10 @@ def check_cells(report, level, layout, sizes, classes):
     utilization = 100.0 * cells / core if core else 0.0
     report.check("frozen outline", abs(core - FROZEN_CORE_UM2) < 1.0,
                  f"core rows {core:.1f} um2, frozen {FROZEN_CORE_UM2:.1f} um2")
-    report.check("utilization", UTILIZATION_LEAST <= utilization <= TARGET_UTILIZATION + UTILIZATION_TOLERANCE,
-                 f"{utilization:.1f}% of {core:.0f} um2, wanted {UTILIZATION_LEAST:.0f}% to "
-                 f"{TARGET_UTILIZATION + UTILIZATION_TOLERANCE:.0f}%")
+    figure = f"{utilization:.1f}%"
+    report.listed("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                  f"{figure} of {core:.0f} um2, wanted {TARGET_UTILIZATION:.0f}% +/- {UTILIZATION_TOLERANCE:.0f}",
+                  UTILIZATION_KEY, figure)
 
 
 # ----------------------------------------------------------------------------
@@ -469,11 +493,12 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--flow", default="flow", help="folder of the layout scripts")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files (the partition)")
+    parser.add_argument("--pending", default="signoff/pending", help="open items, a row each")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     arguments = parser.parse_args()
 
     lefs = [os.path.join(arguments.platform, path) for path in PLATFORM_LEFS] + arguments.lef
-    absent = [path for path in lefs + [arguments.def_file] if not os.path.exists(path)]
+    absent = [path for path in lefs + [arguments.def_file, arguments.pending] if not os.path.exists(path)]
     if absent:
         print(f"FAIL  inputs                   missing {absent}")
         return 1
@@ -481,7 +506,7 @@ def main():
     sizes, classes = read_lef_sizes(lefs)
     layout = read_def(arguments.def_file)
     level = layout["design"]
-    report = Report()
+    report = Report(read_pending(arguments.pending))
     if level not in (PARTITION, TOP) or layout["die"] is None:
         report.check("design", False, f"design {level}, die {layout['die']}")
         return 1

@@ -80,6 +80,7 @@ step early_bulwark_fe  signoff run signoff/bulwark_fe.toml --early build/bulwark
 # Floorplan and scan targets, and the check's own bad inputs
 # ----------------------------------------------------------------------------
 step floorplan_port_group make check-floorplan-port_group
+step floorplan_bulwark_fe make check-floorplan-bulwark_fe
 step floorplan_bad_inputs make check-floorplan-cases
 
 # ----------------------------------------------------------------------------

@@ -12,14 +12,13 @@ source $platform/setRC.tcl
 # ----------------------------------------------------------------------------
 # Core size
 # ----------------------------------------------------------------------------
-# The area counts every DFFHQN as the scan flop that replaces it below, so
-# that placement starts at the planned utilization with scan in place. The
+# The area counts every DFFHQN as the scan flop that replaces it below. The
 # core is square: the top stacks two partitions in its west leg and lines up
 # three along its south edge, each pair 12 um apart, and a square partition
 # fits both legs with one outline.
 set block        [ord::get_db_block]
 set dbu          [$block getDbUnitsPerMicron]
-set utilization  0.58
+set planned_utilization 0.58
 set aspect       1.0
 set site_width   0.054
 set row_height   0.270
@@ -48,29 +47,30 @@ set pin_corner  2.0
 set min_height  [expr {2 * ([llength $link_ports] * $pin_pitch + $pin_corner)}]
 set min_width   [expr {[llength $core_ports] * $pin_pitch + 2 * $pin_corner}]
 
-set core_area   [expr {$scan_area / $utilization}]
+set core_area   [expr {$scan_area / $planned_utilization}]
 set core_width  [expr {max(sqrt($core_area / $aspect), $min_width)}]
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {max($core_area / $core_width, $min_height)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
-# The outline is frozen at the size that release 1.1's netlist set, since the
-# top's floorplan, bumps and grid are built around it. A smaller netlist only
-# leaves the core less full, and one that needs more stops here.
-set frozen_core 89.64
-if {$core_width > $frozen_core || $core_height > $frozen_core} {
-  error [format "the netlist needs a %.3f x %.3f um core, over the frozen %.3f um" \
-    $core_width $core_height $frozen_core]
+# The outline is fixed at RTL freeze, and the top's floorplan, bumps and grid
+# are built around it. The stage applies the frozen side, so a smaller netlist
+# leaves the core less full than planned, and one that needs more at the
+# planned utilization stops here.
+set core_side 89.64
+if {$core_width > $core_side || $core_height > $core_side} {
+  error [format "the netlist needs a %.3f x %.3f um core at %.0f%%, over the frozen %.3f um" \
+    $core_width $core_height [expr {$planned_utilization * 100}] $core_side]
 }
-set core_width  $frozen_core
-set core_height $frozen_core
+set core_width  $core_side
+set core_height $core_side
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 
 puts [format "Synthesized cell area  %10.1f um2" $cell_area]
 puts [format "With scan flops        %10.1f um2" $scan_area]
-puts [format "Core at %2.0f%%           %10.1f um2  (%.3f x %.3f um)" \
-  [expr {$utilization * 100}] [expr {$core_width * $core_height}] $core_width $core_height]
+puts [format "Frozen core            %10.1f um2  (%.3f x %.3f um)" \
+  [expr {$core_width * $core_height}] $core_width $core_height]
 puts [format "Pins need at least     %.3f x %.3f um" $min_width $min_height]
 puts [format "Die                    %.3f x %.3f um" $die_width $die_height]
 puts [format "Utilization            %.1f%%" [expr {100 * $scan_area / ($core_width * $core_height)}]]
