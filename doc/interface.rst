@@ -100,10 +100,11 @@ hold the whole CRC.
 
 A cell arrives as four beats in consecutive core_clk cycles with
 ``xbar_valid`` high, beat 0 with ``xbar_sop`` high and beats 1 to 3 with it
-low. Cells may follow each other without a gap. The crossbar starts a cell
-only while it holds a credit and spends one credit per cell. Each cycle with
-``xbar_credit`` high gives it one credit, and a cell may start in any cycle
-after the pulse that gave its credit.
+low. ``xbar_sop`` is ignored while ``xbar_valid`` is low. Cells may follow
+each other without a gap. The crossbar starts a cell only while it holds a
+credit and spends one credit per cell. Each cycle with ``xbar_credit`` high
+gives it one credit, and a cell may start in any cycle after the pulse that
+gave its credit.
 
 ``xbar_ready`` is low while the intake is in reset. The crossbar holds no
 credits while it is low and sends nothing, and the slice ignores every beat
@@ -190,9 +191,11 @@ high. The master then drops ``mgmt_req``, and the slice drops ``mgmt_ack``. A
 new request may start once ``mgmt_ack`` is low.
 
 With core_clk running and the core domain out of reset, every request is
-acknowledged within 16 mgmt_clk cycles. Every register is in the core domain.
-A request waits, unacknowledged, while the core domain is in reset.
-``mgmt_rdata`` is undefined after a write.
+acknowledged within 16 mgmt_clk cycles, and the slice drops ``mgmt_ack``
+within 8 mgmt_clk cycles of the first edge at which ``mgmt_req`` is low.
+Every register is in the core domain. A request waits, unacknowledged, while
+the core domain is in reset, except as section 10.1 states. ``mgmt_rdata`` is
+undefined after a write.
 
 Inside the core domain the register map registers its read data, so an
 access is done one core cycle after the register is read. A group-table
@@ -218,8 +221,8 @@ Address          Name             Access  Reset   Contents
 0x0901           CELLS_DROPPED    RO      0       accepted cells with no
                                                   reachable destination
 0x0902           PROTOCOL_ERRORS  RO      0       crossbar events of section 3
-0x0903           COPIES_OUT       RO      0       descriptors written, one per
-                                                  copy
+0x0903           COPIES_OUT       RO      0       copies made by the split, added
+                                                  when the cell is split
 0x0910           CONTROL          RW      0       bit 0 clears the counters
 0x0911           STATUS           RO      0x100   bits 8:0 free cells, bits 19:16
                                                   pending-queue occupancy
@@ -306,10 +309,11 @@ at its default of 11.
 The top's pump for partition p starts with no descriptor credits. After its
 own core reset ends, the partition returns two credits per link as pulses on
 ``desc_credit``, and then one pulse each time a prefetch entry of that link
-is freed. It sends pulses only while ``core_ready`` is high, and a pulse that
-falls due while ``core_ready`` is low is held until it is high. The pump
-sends a descriptor with ``desc_valid`` only while it holds a credit of that
-link. ``desc_wake`` comes from a flop and is high in the cycle before
+is freed. An entry is freed when its descriptor is taken into the fetch
+request, before ``fetch_accept``. It sends pulses only while ``core_ready`` is
+high, and a pulse that falls due while ``core_ready`` is low is held until it
+is high. The pump sends a descriptor with ``desc_valid`` only while it holds a
+credit of that link. ``desc_wake`` comes from a flop and is high in the cycle before
 ``desc_valid`` and in every cycle of it, so that the partition's gate is open
 when the descriptor arrives.
 
@@ -358,22 +362,26 @@ linkN_valid, sop     low once ``linkN_ready`` is low, a    copies resume as desc
                      copy in progress is cut short
 linkN_credit         counted                               counted
 mgmt_req             waits, not acknowledged               the waiting request is carried out
-mgmt_ack             no request acknowledged               high once the request is done
+mgmt_ack             no request acknowledged except such   high once the request is done
+                     an access
 ===================  ====================================  ====================================
 
 The core_clk edges are counted from the release of ``core_rst_n``, the first
-being the first rising edge after it. Each link path's reset ends at the sixth
-core_clk edge after the release, or, when its port group's own reset ends
-later, at the third core_clk edge after the second pg_clk edge that follows
-``pg_rst_nN``'s release. ``linkN_ready`` rises at the third edge of its
-pg_clk after the path reset ends. The testbench checks these counts
-exactly. In silicon each synchronizer on the way may add one edge, within the
+being the first rising edge after it. Each link path's reset ends at the later
+of the sixth core_clk edge after the release and, when ``pg_rst_nN`` was also
+asserted, the third core_clk edge after the second pg_clk edge that follows
+its release. ``linkN_ready`` rises at the third edge of its pg_clk after the
+path reset ends. The testbench checks these counts exactly. In silicon each synchronizer on the way may add one edge, within the
 bounds of the table.
 
 Every cell in the slice is lost, and the buffer, the queues, the matrix, the
 counters and the crossbar credits restart from zero. The group table keeps
 its contents. A request in progress when the reset is asserted is carried out
-after the reset ends. Because the holding register is cleared, a half-1 write
+after the reset ends. A request is in progress until ``mgmt_ack`` rises. A
+core reset asserted after that leaves the access done, and it is not carried
+out again. An access done just before a core reset may be acknowledged within
+three mgmt_clk cycles of the reset's assertion, and may also be carried out
+again after it. Because the holding register is cleared, a half-1 write
 caught in this way writes zero into the low half, and that entry must be
 written again.
 
@@ -394,8 +402,9 @@ linkM_credit         ignored, count cleared                counted from the firs
 Other ports          unaffected                            unaffected
 ===================  ====================================  ====================================
 
-While a link's path is in reset, the copies split to that link are discarded,
-their cells are freed as usual, and the rest of the slice runs on. The
+For each link M, the copies taken for that link while its path is in reset
+are discarded, and a copy split during the reset may be sent after it ends. The cells of
+discarded copies are freed as usual, and the rest of the slice runs on. The
 partner returns its initial credits at the first rise of ``linkM_ready``.
 
 10.3 Management reset alone
@@ -442,9 +451,15 @@ REACH read and update    The read samples the row in one core cycle between
                          written in that cycle is not seen.
 Counter read and         Each event is registered before it is added, so it
 increment                reaches its counter two core cycles after it occurs.
-                         The read samples the counter in one core cycle
-                         between the request and the acknowledge and includes
-                         the events up to two cycles before that cycle.
+                         A crossbar event occurs at the edge that captures its
+                         beat, or its empty cycle, in the port register, and a
+                         cell is counted in CELLS_IN at the capture of its
+                         beat 3. CELLS_DROPPED and COPIES_OUT count at the
+                         edge that registers the cell's split (E3 when the
+                         split does not wait). The read samples the counter in
+                         one core cycle between the request and the
+                         acknowledge and includes the events up to two cycles
+                         before that cycle.
 Counter clear and        The clear wins over an increment in the same cycle,
 increment                so an event that occurs in the cycle before the
                          clear is not counted. Later events are counted.

@@ -233,10 +233,11 @@ Each destination of a cell goes to exactly one link that reaches it. Of the
 links whose reachability row has the destination's bit set and whose
 descriptor queue is not full, the split takes the one with the least occupied
 queue, measured in four levels by bits 6:5 of the queue count. A tie goes to
-the first such link in the order starting at the start link, which advances
-by one for every cell split. The choice depends only on the set of reachable
-links, so destinations with the same reachable links share one copy, and the
-load on each link follows its drain rate. When some destination has reachable
+the first such link in the order starting at the start link. The start link
+is link 0 after a core reset and advances by one for every cell that leaves
+the split, whether or not it has a reachable destination. The choice depends
+only on the set of reachable links, so destinations with the same reachable
+links share one copy, and the load on each link follows its drain rate. When some destination has reachable
 links but all their queues are full, the split stalls.
 
 A reachability update is applied to cells split at least two cycles after it
