@@ -48,6 +48,13 @@ files     = ["tb/bulwark_model.sv", "tb/crossbar_driver.sv", "tb/link_partner.sv
 plusargs  = ["+test=idle_wake"]
 timescale = "1ns/1ps"
 
+# Buffer cells probed one at a time beside a growing held set
+[[extra_bench]]
+top       = "buffer_probe_tb"
+files     = ["tb/bulwark_model.sv", "tb/crossbar_driver.sv", "tb/link_partner.sv", "tb/reach_driver.sv", "tb/register_master.sv", "tests/bench/buffer_probe_tb.sv"]
+plusargs  = ["+probe=cells"]
+timescale = "1ns/1ps"
+
 # Scan is stitched after placement
 [[inserted]]
 hold   = { scan_en = 0 }
