@@ -61,9 +61,9 @@ R7   The FIFO loop left out the window       serious   The window goes to the li
      gives a loop of 19 to 24 ns and a                 partition is planned at 24,000 cells.   Runs
      depth beyond 12.
 R8   With the die drawn as the full          serious   The pin sits inside the box at the      floorplan check (core_clk pin
-     rectangle, the core_clk pin is 210 um             notch's inner corner, and the top's     position, notch blockage). The
-     from the nearest edge and the abstract            abstract leaves the notch free.         abstract outline is not
-     hides the notch, so the PLL cannot be                                                     checked yet.
+     rectangle, the core_clk pin is 210 um             notch's inner corner, and the top's     position, notch blockage), in
+     from the nearest edge and the abstract            abstract leaves the notch free.         make checks (run T); abstract
+     hides the notch, so the PLL cannot be                                                     check (L shape, free notch)
      placed or connected.
 R9   The top's structures hold about 6,300   minor     Estimates corrected in the Bulwark-FE   synthesis counts of placement
      flops, and the rotator and bank                   Specification, section 9.3.             run F and partition run D, in

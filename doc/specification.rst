@@ -983,6 +983,15 @@ inside the design, which the design's own testbench must not do, so the
 monitor runs in an extra testbench of the idle_wake run alone. It counts for
 coverage and mutants at both levels, but not at a release.
 
+The buffer probe bench (``buffer_probe_tb``), a second extra testbench of the
+top, checks that every buffer cell is freed once its copies are out. It holds
+cells on links 0 and 2, whose partners return no credits, and after each new
+held cell sends one probe cell through link 1. The allocator takes the first
+free cell of a column, so the probes walk the cells in allocation order, and
+STATUS must show one free cell fewer after each step. The sweep ends at 40
+free cells, where the slice still returns crossbar credits, and the slice
+must then drain back to 256 free cells.
+
 10.2 RTL assertions
 -------------------
 

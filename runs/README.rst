@@ -60,6 +60,10 @@ bulwark_fe  Q    release     \-        \-        \-      0         \-   \-      
 port_group  R    sign-off    +130.3    0         +7.9    0         0    4,052             release 1.2 record
 bulwark_fe  R    sign-off    +38.5     0         +8.7    0         0    6,978             release 1.2 record
 port_group  R    release     +130.3    0         +7.9    0         0    4,052             release 1.2 record
+port_group  S    sign-off    +130.3    0         +7.9    0         0    4,052             register port record
+bulwark_fe  S    sign-off    +16.7     0         +7.4    0         0    6,938             register port record
+port_group  T    sign-off    +130.3    0         +7.9    0         0    4,052             register port record
+bulwark_fe  T    sign-off    +16.7     0         +7.4    0         0    6,938             register port record
 ==========  ===  ==========  ========  ========  ======  ========  ===  ================  ======================
 
 Runs P1 and A to D of the partition used FIFO_DEPTH 12. The depth was then set
@@ -97,4 +101,8 @@ commit 8c57a3a, passed at the partition; its top's whole run was killed by
 the kernel for memory beside the release runs, and its top's release run
 failed the rtl item. Run R is both levels built and signed off by one make signoff
 from a clean clone of commit 89618d2; the record Release 1.2 Register Clock
-Gates gives the trials and the runs.
+Gates gives the trials and the runs. Runs S (commit 632f99a) and T (commit
+1bcb74b) are one make signoff each from a clean clone, with the same
+layouts; the top of run S ended OPEN on its mutant item, and run T passed at
+both levels. The record Register Port Reset and Floorplan Check gives
+them.
