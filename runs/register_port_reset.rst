@@ -159,7 +159,26 @@ so each partition draws more power over it.
    SIGNOFF PASS bulwark_fe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
 The lock check found no lock folder beside the clone and was not applied.
-``--record`` wrote the figures of both levels to runs/signoff.csv.
+``--record`` wrote the figures of both levels to runs/signoff.csv. In the
+project's own checkout ``signoff run --only lock`` passed at both levels.
+
+The partition's release run on run T's build fails the mutant item alone,
+with release 1.2's survivors (0, 7, 8, 12, 13, 21, 27 and 29, and control
+survivor 90):
+
+.. code-block:: text
+
+   SIGNOFF FAIL port_group (not signed off): 26 passed; failed: mutants; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+In the top's release run the own testbench alone catches 22 of 30 mutants
+(survivors 1, 4, 10, 12, 16, 18, 24 and 31). The proof logs of all eight
+survivors are empty again, the proofs ending at their 20 s CPU limit with
+command 1.6d, which the ``tool:`` row ``bulwark_fe:mutants:all`` records.
+
+The project's equivalence job proves run T's placed top netlist against the
+RTL with the inferred gates taken as enables (``make equivalence-bulwark_fe
+NETLIST=build/bulwark_fe/3_place.v``, exit 0, no difference found). CI
+proves the partition's placed netlist the same way.
 
 7 Not met or not checked
 ========================
@@ -169,7 +188,7 @@ The lock check found no lock folder beside the clone and was not applied.
 - Hold buffers, 6,507 over the slice, exceed release 1.2's cap of 4,730.
 - Power at idle stays above release 1.1's at both levels.
 - The design's own testbench alone catches 22 of 30 mutants at both levels,
-  under the release bar of 26. No release run was made on run T's build.
+  under the release bar of 26, so the release runs fail their mutant item.
 - The probe sweep ends at 40 free cells, where the slice still returns
   crossbar credits, so the last cells in allocation order are not probed
   beside a held set.
