@@ -984,7 +984,7 @@ monitor runs in an extra testbench of the idle_wake run alone. It counts for
 coverage and mutants at both levels, but not at a release.
 
 The buffer probe bench (``buffer_probe_tb``), a second extra testbench of the
-top, checks that every buffer cell is freed once its copies are out. It holds
+top, checks that buffer cells are freed once their copies are out. It holds
 cells on links 0 and 2, whose partners return no credits, and after each new
 held cell sends one probe cell through link 1. The allocator takes the first
 free cell of a column, so the probes walk the cells in allocation order, and

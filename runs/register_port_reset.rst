@@ -22,8 +22,8 @@ folder.
 ====  ========  ====================================================  ==========================================
 Run   Commit    Result                                                Fix
 ====  ========  ====================================================  ==========================================
-S     632f99a   Every own check passed and the partition passed its   A bench of the top's own probes every
-              whole sign-off. The top's whole run ended OPEN on its   buffer cell (commit 1bcb74b).
+S     632f99a   Every own check passed and the partition passed its   A bench of the top's own probes the
+              whole sign-off. The top's whole run ended OPEN on its   buffer cells (commit 1bcb74b).
               mutant item: 25 of 30 caught, under 26.
 T     1bcb74b   SIGNOFF PASS at both levels.                          \-
 ====  ========  ====================================================  ==========================================

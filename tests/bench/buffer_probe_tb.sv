@@ -1,6 +1,6 @@
 // ============================================================================
 // buffer_probe_tb.sv
-// Every buffer cell probed beside a growing held set
+// Buffer cells probed beside a growing held set
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -427,9 +427,10 @@ module buffer_probe_tb;
 
   // The allocator takes the first free cell of a column, so a probe sent
   // after each new held cell lands on the cell that the next allocation
-  // would take, and over the sweep every cell is probed once beside a held
-  // set that grows by one. A probe's cell must be free again once its copy
-  // is out, so the free count falls by exactly one a step.
+  // would take, and the sweep probes the cells in allocation order beside a
+  // held set that grows by one, down to FREE_LEAST free cells. A probe's
+  // cell must be free again once its copy is out, so the free count falls by
+  // exactly one a step.
   initial begin
     int group_of [LINKS];
     int    base;

@@ -22,7 +22,8 @@ pictures are drawn by `make pictures` from the final GDS of run T.
 The table gives each target of the specification against run T, one
 `make signoff` from a clean clone of commit 1bcb74b into an empty build
 folder (runs/register_port_reset.rst). The commits after it change
-documents, records, open items and a bad input of the idle power check only.
+documents, records, open items, comments of the buffer probe bench and a
+bad input of the idle power check only.
 The last column gives release 1.2's run R (commit 89618d2) for comparison.
 
 | Target | Limit | Run T | Run | Release 1.2, run R |
@@ -84,9 +85,9 @@ stays commit 89618d2. The changes are the following.
   The partition, at 48.0% in its outline fixed at RTL freeze, passes only
   as a listed miss. `make checks` runs the check at both levels, and CI
   runs the top's as well.
-- The buffer probe bench, an extra bench of the top, probes every buffer
-  cell beside a growing held set and checks the free count after each
-  probe. It catches a copy-count mutant that the testbench's moved traffic
+- The buffer probe bench, an extra bench of the top, probes the buffer
+  cells in allocation order beside a growing held set, down to 40 free
+  cells, and checks the free count after each probe. It catches a copy-count mutant that the testbench's moved traffic
   no longer caught.
 - The interface and the specification state when COPIES_OUT and the other
   counters count, and settle nine passages on resets, credits and the start
