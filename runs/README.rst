@@ -64,6 +64,8 @@ port_group  S    sign-off    +130.3    0         +7.9    0         0    4,052   
 bulwark_fe  S    sign-off    +16.7     0         +7.4    0         0    6,938             register port record
 port_group  T    sign-off    +130.3    0         +7.9    0         0    4,052             register port record
 bulwark_fe  T    sign-off    +16.7     0         +7.4    0         0    6,938             register port record
+port_group  T    release     +130.3    0         +7.9    0         0    4,052             register port record
+bulwark_fe  T    release     +16.7     0         +7.4    0         0    6,938             register port record
 ==========  ===  ==========  ========  ========  ======  ========  ===  ================  ======================
 
 Runs P1 and A to D of the partition used FIFO_DEPTH 12. The depth was then set
@@ -104,5 +106,6 @@ from a clean clone of commit 89618d2; the record Release 1.2 Register Clock
 Gates gives the trials and the runs. Runs S (commit 632f99a) and T (commit
 1bcb74b) are one make signoff each from a clean clone, with the same
 layouts; the top of run S ended OPEN on its mutant item, and run T passed at
-both levels. The record Register Port Reset and Floorplan Check gives
+both levels. The release runs of both levels on run T's build failed the
+mutant item alone. The record Register Port Reset and Floorplan Check gives
 them.

@@ -170,8 +170,15 @@ survivor 90):
 
    SIGNOFF FAIL port_group (not signed off): 26 passed; failed: mutants; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
 
-In the top's release run the own testbench alone catches 22 of 30 mutants
-(survivors 1, 4, 10, 12, 16, 18, 24 and 31). The proof logs of all eight
+The top's release run on the same build fails the mutant item alone as
+well:
+
+.. code-block:: text
+
+   SIGNOFF FAIL bulwark_fe (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, faults
+
+In it the own testbench alone catches 22 of 30 mutants (survivors 1, 4,
+10, 12, 16, 18, 24 and 31). The proof logs of all eight
 survivors are empty again, the proofs ending at their 20 s CPU limit with
 command 1.6d, which the ``tool:`` row ``bulwark_fe:mutants:all`` records.
 

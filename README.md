@@ -64,7 +64,7 @@ The last column gives release 1.2's run R (commit 89618d2) for comparison.
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (26 checks passed, lock not applicable in the clone) | run T | SIGNOFF PASS (26 checks) |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (28 checks passed, lock not applicable in the clone) | run T | SIGNOFF PASS (28 checks) |
 | Release run, partition | SIGNOFF PASS | SIGNOFF FAIL, mutants alone: the own testbench catches 22 of 30, under 26 (26 other checks passed, lock not applicable in the clone) | run T's build, `--release` | SIGNOFF FAIL, mutants alone (22 of 30 by the own testbench) |
-| Release run, top | SIGNOFF PASS | not made on run T's build | \- | not ended |
+| Release run, top | SIGNOFF PASS | SIGNOFF FAIL, mutants alone: the own testbench catches 22 of 30, under 26 (28 other checks passed, lock not applicable in the clone) | run T's build, `--release` | not ended |
 
 ## Release notes
 
@@ -247,9 +247,10 @@ What is open:
   the slice, against an aim of removing 90% of release 1.0's 11,403. Most
   feed other logic as well, and the sign-off command's RTL check finds no
   partner for many registers once stored inverted.
-- **Release runs.** The partition's release run on run T's build fails the
-  mutant item alone, as in every release. Release 1.2 has no verdict of the
-  top's release run, which had not ended when its notes were written.
+- **Release runs.** The release runs of both levels on run T's build fail
+  the mutant item alone, as in every release, and pass every other item.
+  Release 1.2 itself has no verdict of the top's release run, which had not
+  ended when its notes were written.
 - **Release bars of the mutant check.** The design's own testbench alone
   catches 22 of 30 mutants at the partition and at the top, under 26. The
   top's survivors are release 1.1's and mutant 10, which the testbench's
